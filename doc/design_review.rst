@@ -1,0 +1,84 @@
+Otaru-AFC design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it and who received only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second review of the plan later added two cases (S1 and S2). Each fault below was fixed in the plan and carried into the specification, except where the table gives a reason for no change. The last column names the bench run (``+test=NAME``) or the flow run that covers the case. Runs that do not exist yet are marked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Finger 0 with an odd first word reads bank 0 in its first and third slots, and finger 1 with an even first word reads it in its first and second, so bank 0 is busy for three cycles running. With a two-cycle wait budget, a write waits three cycles and its word is readable only at edge 9, against the limit of 8.
+     - serious
+     - The write wait is budgeted at three cycles, and the derotated word stands in its write register four cycles after the completing beat, so it is written by cycle 7 and readable from cycle 8.
+     - ``min_delay``; the latency probe over every sample phase and group parity (planned with the first full pass)
+   * - R2
+     - The prompt window is complete only after the group's second read, so the first pipeline registered the prompt at the east edge 10 cycles after the first read, with no cycle in hand.
+     - minor
+     - Latency counts from the bank's capture of the first read address, and round and saturate share the cycle that carries the point to the partition's east edge. The prompt is registered at the top's east edge at edge 9.
+     - every model-checked run (chip outputs checked in cycle ``t + 10``); the latency probe (planned)
+   * - R3
+     - With the banks in the west third of a 2,600 um partition, only 82 by 430 um remains west of them for about 32,000 um2 of input, NCO, derotator and write logic.
+     - minor
+     - The banks start about 200 um from the west edge.
+     - placement density map and layout picture of the first placed partition
+   * - R4
+     - A finger that its timing loop has moved by one chip reads chip ``n+1`` while its code generator, stepped once per frame, still gives chip ``n``. The pilot despreads to about -24 dB and the finger is lost at its first chip crossing.
+     - serious
+     - The chip field of the finger's position steps the code generator twice or not at all in a crossing frame, and drives the symbol and radio-frame counters.
+     - ``chip_cross``
+   * - R5
+     - Stream 0 beats in cycles ``9k`` and stream 1 in ``9k+4``. A reset released at ``9k+2`` makes the partitions count their first beats one apart, so the antennas' words differ by two samples, and a stream that starts late differs by more. The shared timing loop and the combiner then pair different air times.
+     - serious
+     - History is indexed by time: a beat in window ``w`` of the lockstep frame holds samples ``2w`` and ``2w+1``. A window without a beat writes zeros, and a second beat in one window is dropped and flagged.
+     - ``stream_offset``, ``cadence``
+   * - R6
+     - The ring raises a request, the core's first synchronizer stage sees it, and then the ring reset clears the request and the held data. The core captures cleared or changing data and writes it to both partitions.
+     - serious
+     - The crossing's held data registers have no reset, so a request already in a synchronizer lands whole. The specification states the same for a status snapshot across a core reset.
+     - ``ring_reset``, ``core_reset``
+   * - R7
+     - If ``rst_n`` or ``scan_en`` were registered inside the partition like data ports, shift data would pass through those registers and reset the partition or stop its chains mid-shift.
+     - minor
+     - Only data ports are registered. The clock, ``rst_n``, ``scan_en``, ``test_mode`` and the scan ports are not.
+     - scan shift simulation through every chain at both levels (planned with the first full pass)
+   * - R8
+     - With no finger assigned, the frequency error divides zero by zero, a restoring divider returns all ones, and the crystal loop drives ``tcxo_word`` to its limit.
+     - minor
+     - The crystal loop holds its integrator while the interval's prompt energy is at most a floor set by register, which includes zero energy.
+     - ``no_fingers``
+   * - R9
+     - Chain 8 holds only ``ring_clk`` flip-flops, so its scan ports timed against ``core_clk`` in ``func`` are either cut or timed against an asynchronous clock.
+     - minor
+     - Chain 8's ports are timed on ``ring_clk`` with the ring budgets in both modes, which also meets the functional scan budgets.
+     - ``signoff run --early`` on the top in both modes; whole runs (planned)
+   * - R10
+     - Spare gates conflict with the rule that every cell serves the function, and the ECO may move cells, so it does not need them.
+     - minor
+     - No spare gates are placed.
+     - cell count of the final netlists against the synthesized ones (planned)
+   * - R11
+     - An outline sized from placed cell area at 52% ends near 54% once clock-tree, hold and repair buffers are added.
+     - minor
+     - The outline is set at RTL freeze from the first routed run's cell area.
+     - utilization of the routed partition (planned)
+   * - R12
+     - Setting ``FINGERS`` from the first cell count could be read as sizing logic to reach a figure.
+     - minor
+     - No change. ``FINGERS`` stays within the accepted range of 6 to 10, and every finger is fully functional.
+     - cell counts at first synthesis, in the run records
+   * - S1
+     - Each stream has its own valid, and nothing requires the two antennas' beats to share a cycle. With antenna 0 in cycles 3 mod 9 and antenna 1 in cycles 5 mod 9, a reset that puts the window boundary between them files antenna 1's samples one window later, a quarter chip, which the shared loop cannot remove. No port shows the boundary.
+     - serious
+     - The window phase leaves the top as the registered north output ``stat_window``, high in the first cycle of every window, and the interface states in which cycles both antennas' beats for the same sample instants must arrive.
+     - ``stream_offset`` (beats placed from ``stat_window`` at different phases), ``core_reset``
+   * - S2
+     - The write latency counts from the beat, but fingers read by window time, and a beat can fall in any cycle of its window. A minimum delay derived from the eight cycles alone lets a late point read a word 512 words old when the beat came in the window's last cycle or not at all.
+     - serious
+     - The minimum delay is derived from the last cycle of the word's second window plus the eight-cycle write latency, which covers every arrival phase and zero-filled words: 1.5 chips.
+     - ``min_delay`` (all nine phases and missing beats)

@@ -1,0 +1,25 @@
+# afc_stream: the stream partition, hardened once and placed four times
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000                    # twice the estimate of 17,000
+
+[limits]
+ir_drop_pct = 2.0                # the partition's share of 3% per rail
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# core clock, functional
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 7.233                # 138.24 MHz
+uncertainty_ns = [0.05, 0.2]
+
+# core clock, scan shift
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 50.0                 # 20 MHz
+uncertainty_ns = [0.05, 0.2]
