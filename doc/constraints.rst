@@ -193,7 +193,7 @@ The placed partition and the flow's settings are also held to the floorplan by `
    * - utilization
      - standard cells and banks over the core, at most 52% once placed
    * - banks
-     - ``u_bank0.u_sram`` in R0 on the north edge and ``u_bank1.u_sram`` in MX on the south edge, both 150 to 250 um from the west edge at the same x, and at least 185 um of band between them
+     - ``u_bank0.u_sram`` in R0 on the north edge and ``u_bank1.u_sram`` in MX on the south edge (on the core's edge, within 10 um of the die's), both 150 to 250 um from the west edge at the same x, and at least 185 um of band between them
    * - keep-outs
      - no standard cell within 8 um of a bank
    * - pin sides

@@ -14,8 +14,8 @@ module afc_despreader #(
     input  wire [9:0]         point_i,
     input  wire [9:0]         point_q,
     input  wire               restart,
-    output wire [11:0]        closed_i,
-    output wire [11:0]        closed_q
+    output wire [13:0]        closed_i,
+    output wire [13:0]        closed_q
 );
 
     // Finger numbers at or above FINGERS never arrive, so reads use only the low bits.
@@ -98,8 +98,8 @@ module afc_despreader #(
     end
 
     // pass the reduced sums that this add replaces
-    assign closed_i = selected[39:28];
-    assign closed_q = selected[19:8];
+    assign closed_i = selected[39:26];
+    assign closed_q = selected[19:6];
 
     // add the point, or start a new symbol with it
     wire [19:0] base_i = despread_restart ? 20'd0 : selected[39:20];

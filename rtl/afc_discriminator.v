@@ -9,8 +9,8 @@ module afc_discriminator #(
     input  wire        symbol_close,
     input  wire        symbol_clear,
     input  wire [3:0]  symbol_finger,
-    input  wire [11:0] closed_i,
-    input  wire [11:0] closed_q,
+    input  wire [13:0] closed_i,
+    input  wire [13:0] closed_q,
     output wire        report,
     output wire [3:0]  report_finger,
     output wire [15:0] report_el,
@@ -22,10 +22,10 @@ module afc_discriminator #(
     localparam SELECT_WIDTH = FINGERS > 8 ? 4 : 3;
 
     function [15:0] saturate;
-        input [16:0] value;
+        input [18:0] value;
         begin
-            if (value[16] != value[15]) begin
-                saturate = value[16] ? 16'h8000 : 16'h7fff;
+            if (value[18:15] != {4{value[18]}}) begin
+                saturate = value[18] ? 16'h8000 : 16'h7fff;
             end else begin
                 saturate = value[15:0];
             end
@@ -64,12 +64,12 @@ module afc_discriminator #(
     end
 
     // keep the reduced early and prompt sums
-    wire [11:0] early_i;
-    wire [11:0] early_q;
-    wire [11:0] prompt_i;
-    wire [11:0] prompt_q;
+    wire [13:0] early_i;
+    wire [13:0] early_q;
+    wire [13:0] prompt_i;
+    wire [13:0] prompt_q;
 
-    afc_register_bank #(.WIDTH(24)) u_early (
+    afc_register_bank #(.WIDTH(28)) u_early (
         .clk(clk),
         .scan_en(scan_en),
         .enable(symbol_close),
@@ -77,7 +77,7 @@ module afc_discriminator #(
         .q({early_i, early_q})
     );
 
-    afc_register_bank #(.WIDTH(24)) u_prompt (
+    afc_register_bank #(.WIDTH(28)) u_prompt (
         .clk(clk),
         .scan_en(scan_en),
         .enable(close_stage[1]),
@@ -86,50 +86,51 @@ module afc_discriminator #(
     );
 
     // keep every finger's previous prompt, cleared by a load
-    wire [23:0] previous [0:FINGERS-1];
+    wire [27:0] previous [0:FINGERS-1];
 
     genvar f;
     generate
         for (f = 0; f < FINGERS; f = f + 1) begin : g_previous
-            afc_register_bank #(.WIDTH(24)) u_previous (
+            afc_register_bank #(.WIDTH(28)) u_previous (
                 .clk(clk),
                 .scan_en(scan_en),
                 .enable((close_stage[3] | clear_stage[3]) & (finger_3 == f)),
-                .d({prompt_i, prompt_q} & {24{close_stage[3]}}),
+                .d({prompt_i, prompt_q} & {28{close_stage[3]}}),
                 .q(previous[f])
             );
         end
     endgenerate
 
-    wire [23:0] previous_selected = previous[finger_3[SELECT_WIDTH-1:0]];
-    wire [11:0] previous_i = previous_selected[23:12];
-    wire [11:0] previous_q = previous_selected[11:0];
+    wire [27:0] previous_selected = previous[finger_3[SELECT_WIDTH-1:0]];
+    wire [13:0] previous_i = previous_selected[27:14];
+    wire [13:0] previous_q = previous_selected[13:0];
 
     // Share one pair of multipliers over three cycles: prompt energy, then
-    // early-minus-late as (AE - AL)(AE + AL) for I and Q, then the cross product.
-    reg  [51:0] operand_next;
+    // early-minus-late as (AE - AL)(AE + AL) for I and Q, then the cross product
+    // with the prompt's I negated, so that the two products always add.
+    reg  [59:0] operand_next;
 
     always @* begin
         if (close_stage[1]) begin
-            operand_next = {closed_i[11], closed_i, closed_i[11], closed_i,
-                            closed_q[11], closed_q, closed_q[11], closed_q};
+            operand_next = {closed_i[13], closed_i, closed_i[13], closed_i,
+                            closed_q[13], closed_q, closed_q[13], closed_q};
         end else if (close_stage[2]) begin
-            operand_next = {{early_i[11], early_i} - {closed_i[11], closed_i},
-                            {early_i[11], early_i} + {closed_i[11], closed_i},
-                            {early_q[11], early_q} - {closed_q[11], closed_q},
-                            {early_q[11], early_q} + {closed_q[11], closed_q}};
+            operand_next = {{early_i[13], early_i} - {closed_i[13], closed_i},
+                            {early_i[13], early_i} + {closed_i[13], closed_i},
+                            {early_q[13], early_q} - {closed_q[13], closed_q},
+                            {early_q[13], early_q} + {closed_q[13], closed_q}};
         end else begin
-            operand_next = {previous_i[11], previous_i, prompt_q[11], prompt_q,
-                            previous_q[11], previous_q, prompt_i[11], prompt_i};
+            operand_next = {previous_i[13], previous_i, prompt_q[13], prompt_q,
+                            previous_q[13], previous_q, 15'd0 - {prompt_i[13], prompt_i}};
         end
     end
 
-    wire [12:0] operand_a1;
-    wire [12:0] operand_b1;
-    wire [12:0] operand_a2;
-    wire [12:0] operand_b2;
+    wire [14:0] operand_a1;
+    wire [14:0] operand_b1;
+    wire [14:0] operand_a2;
+    wire [14:0] operand_b2;
 
-    afc_register_bank #(.WIDTH(52)) u_operands (
+    afc_register_bank #(.WIDTH(60)) u_operands (
         .clk(clk),
         .scan_en(scan_en),
         .enable(close_stage[1] | close_stage[2] | close_stage[3]),
@@ -137,19 +138,20 @@ module afc_discriminator #(
         .q({operand_a1, operand_b1, operand_a2, operand_b2})
     );
 
-    // Multiply a by the upper seven and lower six bits of b in one stage and add
-    // the halves in the next, to keep each stage within the cycle.
-    wire signed [18:0] upper_1 = $signed(operand_a1) * $signed(operand_b1[12:6]);
-    wire signed [18:0] lower_1 = $signed(operand_a1) * $signed({1'b0, operand_b1[5:0]});
-    wire signed [18:0] upper_2 = $signed(operand_a2) * $signed(operand_b2[12:6]);
-    wire signed [18:0] lower_2 = $signed(operand_a2) * $signed({1'b0, operand_b2[5:0]});
+    // Multiply a by the upper eight and lower seven bits of b in one stage and add
+    // the halves in the next, to keep each stage within the cycle. Only the low
+    // 22 bits of each partial product reach the 29-bit sum.
+    wire signed [21:0] upper_1 = $signed(operand_a1) * $signed(operand_b1[14:7]);
+    wire signed [21:0] lower_1 = $signed(operand_a1) * $signed({1'b0, operand_b1[6:0]});
+    wire signed [21:0] upper_2 = $signed(operand_a2) * $signed(operand_b2[14:7]);
+    wire signed [21:0] lower_2 = $signed(operand_a2) * $signed({1'b0, operand_b2[6:0]});
 
-    wire [18:0] partial_upper_1;
-    wire [18:0] partial_lower_1;
-    wire [18:0] partial_upper_2;
-    wire [18:0] partial_lower_2;
+    wire [21:0] partial_upper_1;
+    wire [21:0] partial_lower_1;
+    wire [21:0] partial_upper_2;
+    wire [21:0] partial_lower_2;
 
-    afc_register_bank #(.WIDTH(76)) u_partials (
+    afc_register_bank #(.WIDTH(88)) u_partials (
         .clk(clk),
         .scan_en(scan_en),
         .enable(close_stage[2] | close_stage[3] | close_stage[4]),
@@ -157,26 +159,30 @@ module afc_discriminator #(
         .q({partial_upper_1, partial_lower_1, partial_upper_2, partial_lower_2})
     );
 
-    // Combine the partial products modulo 2^25. Every result fits in 25 bits,
+    // Add all four partial products modulo 2^29, with the rounding half for
+    // early-minus-late and the cross product. Every sum fits in 29 bits,
     // although a single early-minus-late product may not.
-    wire [24:0] product_1_next = {partial_upper_1, 6'd0} + {{6{partial_lower_1[18]}}, partial_lower_1};
-    wire [24:0] product_2_next = {partial_upper_2, 6'd0} + {{6{partial_lower_2[18]}}, partial_lower_2};
+    wire [28:0] rounding = {19'd0, close_stage[4] | close_stage[5], 9'd0};
+    wire [28:0] sum_next = {partial_upper_1, 7'd0} + {{7{partial_lower_1[21]}}, partial_lower_1}
+                         + {partial_upper_2, 7'd0} + {{7{partial_lower_2[21]}}, partial_lower_2}
+                         + rounding;
 
-    wire [24:0] product_1;
-    wire [24:0] product_2;
+    // keep the sum without its ten fraction bits
+    wire [18:0] reduced;
 
-    afc_register_bank #(.WIDTH(50)) u_products (
+    afc_register_bank #(.WIDTH(19)) u_reduced (
         .clk(clk),
         .scan_en(scan_en),
         .enable(close_stage[3] | close_stage[4] | close_stage[5]),
-        .d({product_1_next, product_2_next}),
-        .q({product_1, product_2})
+        .d(sum_next[28:10]),
+        .q(reduced)
     );
 
-    // add the products, subtract for the cross product
-    wire [24:0] result = close_stage[6] ? product_1 - product_2 : product_1 + product_2;
+    // Clip the energy and saturate the signed results. The prompt energy is at
+    // most 2^27, so its top bit needs no check.
+    wire [15:0] energy_next = (reduced[17:16] != 2'd0) ? 16'hffff : reduced[15:0];
+    wire [15:0] limited = saturate(reduced);
 
-    // The prompt energy is at most 2^23, so eP >> 8 never exceeds 16 bits.
     wire [15:0] energy;
     wire [15:0] early_late;
 
@@ -184,7 +190,7 @@ module afc_discriminator #(
         .clk(clk),
         .scan_en(scan_en),
         .enable(close_stage[4]),
-        .d(result[23:8]),
+        .d(energy_next),
         .q(energy)
     );
 
@@ -192,7 +198,7 @@ module afc_discriminator #(
         .clk(clk),
         .scan_en(scan_en),
         .enable(close_stage[5]),
-        .d(saturate(result[24:8])),
+        .d(limited),
         .q(early_late)
     );
 
@@ -201,8 +207,6 @@ module afc_discriminator #(
     assign report_finger = finger_6;
     assign report_el = early_late;
     assign report_energy = energy;
-
-    // The cross product stays within +-32760, so its saturation never acts.
-    assign report_cross = result[23:8];
+    assign report_cross = limited;
 
 endmodule

@@ -138,8 +138,8 @@ module afc_finger_backend #(parameter FINGERS = `AFC_FINGERS) (
     // Groups are three cycles apart, so at most one of these stages is set.
     wire restart = |(close_line[3:1] | clear_line[3:1]);
 
-    wire [11:0] closed_i;
-    wire [11:0] closed_q;
+    wire [13:0] closed_i;
+    wire [13:0] closed_q;
 
     afc_despreader #(.FINGERS(FINGERS)) u_despreader (
         .clk(clk),

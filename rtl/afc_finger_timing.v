@@ -45,6 +45,7 @@ module afc_finger_timing #(
     reg        select_pending_enable;
     reg        select_pending_clamp;
     reg [16:0] select_pending_delay;
+    reg [8:0]  select_phase;
 
     reg [19:0] new_position;
     reg        active;
@@ -57,6 +58,7 @@ module afc_finger_timing #(
     wire [FINGERS-1:0]    pending_enable_all;
     wire [FINGERS-1:0]    pending_clamp_all;
     wire [FINGERS*17-1:0] pending_delay_all;
+    wire [FINGERS*9-1:0]  phase_all;
 
     wire        assign_write;
     wire [16:0] assign_delay;
@@ -77,6 +79,9 @@ module afc_finger_timing #(
     wire [10:0] frame_near;
     wire [10:0] frame_far;
     wire [19:0] load_position;
+    wire [8:0]  load_phase;
+    wire [1:0]  chip_old;
+    wire [1:0]  chip_new;
     wire [1:0]  advance;
 
     integer fetch_index;
@@ -101,6 +106,7 @@ module afc_finger_timing #(
             reg        pending_enable;
             reg        pending_clamp;
             reg [16:0] pending_delay;
+            reg [8:0]  phase;
 
             wire capture;
             wire updated;
@@ -109,6 +115,7 @@ module afc_finger_timing #(
             wire consume;
             wire pending_clk;
             wire position_clk;
+            wire phase_clk;
             wire step_clk;
 
             assign updated = fetched && (fetched_finger == f);
@@ -131,6 +138,13 @@ module afc_finger_timing #(
                 .enable(moves | ~rst_n),
                 .test_enable(scan_en),
                 .gated_clk(position_clk)
+            );
+
+            afc_clock_gate u_phase_gate (
+                .clk(clk),
+                .enable(consume),
+                .test_enable(scan_en),
+                .gated_clk(phase_clk)
             );
 
             afc_clock_gate u_step_gate (
@@ -177,6 +191,11 @@ module afc_finger_timing #(
                 end
             end
 
+            // chip phase of the applied assignment
+            always @(posedge phase_clk) begin
+                phase <= load_phase;
+            end
+
             // Keep the last step until the finger's group. The group clears it
             // whether or not it applies, so an inactive finger drops its steps.
             always @(posedge step_clk) begin
@@ -194,6 +213,7 @@ module afc_finger_timing #(
             assign pending_enable_all[f] = pending_enable;
             assign pending_clamp_all[f] = pending_clamp;
             assign pending_delay_all[17*f +: 17] = pending_delay;
+            assign phase_all[9*f +: 9] = phase;
         end
     endgenerate
 
@@ -217,12 +237,14 @@ module afc_finger_timing #(
         select_pending_enable = 1'b0;
         select_pending_clamp = 1'b0;
         select_pending_delay = 17'd0;
+        select_phase = 9'd0;
         for (update_index = 0; update_index < FINGERS; update_index = update_index + 1) begin
             if (fetched_finger == update_index[3:0]) begin
                 select_armed = armed_all[update_index];
                 select_pending_enable = pending_enable_all[update_index];
                 select_pending_clamp = pending_clamp_all[update_index];
                 select_pending_delay = pending_delay_all[17*update_index +: 17];
+                select_phase = phase_all[9*update_index +: 9];
             end
         end
     end
@@ -267,6 +289,7 @@ module afc_finger_timing #(
     assign frame_near = fetched_frame - 11'd2;
     assign frame_far = fetched_frame - 11'd254;
     assign load_position = {fetched_frame, 9'd0} - {3'd0, select_pending_delay};
+    assign load_phase = load_position[8:0] - 9'd256;
 
     // assignment first, then the clamps
     always @* begin
@@ -287,8 +310,13 @@ module afc_finger_timing #(
         end
     end
 
+    // Count chips from the finger's chip phase, not from multiples of 512. A position
+    // below the phase within its 512 still belongs to the chip before.
+    assign chip_old = fetched_base[10:9] - {1'b0, fetched_base[8:0] < select_phase};
+    assign chip_new = new_position[10:9] - {1'b0, new_position[8:0] < select_phase};
+
     // chip advance from the old and new chip numbers, 0 on a load
-    assign advance = select_armed ? 2'd0 : (new_position[10:9] - fetched_base[10:9] + 2'd1);
+    assign advance = select_armed ? 2'd0 : (chip_new - chip_old + 2'd1);
 
     // group register, cycle t-1
     afc_clock_gate u_group_gate (

@@ -1,0 +1,167 @@
+# Placement
+
+source flow/common.tcl
+
+load_stage pdn
+set check_report $build_dir/place_checks.rpt
+file delete $check_report
+
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+read_constraints $::env(SDC)
+set_parasitics_and_derates
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Check that every endpoint is constrained and every register clocked
+set clean [report_to $build_dir/place_check_setup.rpt {
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+}]
+set problems {}
+if {!$clean} { lappend problems "check_setup reports unconstrained or unclocked logic, see place_check_setup.rpt" }
+record_check "every endpoint constrained and clocked" $problems
+
+# Check that every macro is placed, fixed, inside the die and clear of the others
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set macros {}
+    set problems {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "macro $name is [$inst getPlacementStatus]" }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            lappend problems "macro $name lies outside the die"
+        }
+        foreach {other other_box} $macros {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend problems "macros $name and $other overlap"
+            }
+        }
+        lappend macros $name $box
+    }
+    record_check "[expr {[llength $macros] / 2}] macros placed legally" $problems
+}
+check_macros
+
+# Check that every supply pin is on a supply net
+proc check_supplies {} {
+    global_connect
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} { lappend open "[$inst getName]/[[$iterm getMTerm] getName] is open" }
+        }
+    }
+    record_check "every supply pin connected" $open
+}
+check_supplies
+
+# Leave scan_en and test_mode free while placing and repairing
+# repair_design skips a net under case analysis, and the scan enable net reaches every flop.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Place globally
+# Timing-driven placement is a setting, because it has been seen to fail on IHP with scan flops.
+set placement_options [list -density $::env(PLACE_DENSITY)]
+if {$::env(PLACE_TIMING_DRIVEN)} { lappend placement_options -timing_driven }
+global_placement {*}$placement_options
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout
+repair_design
+global_connect
+
+# Legalize
+detailed_placement
+
+# Repair setup, then legalize the new and resized cells
+repair_timing -setup -verbose
+
+# Remove chains of rebuffer cells, then repair again
+# repair_timing can string dozens of rebuffers on a side path and then fail on it. The names are listed
+# because remove_buffers with no argument strips every buffer.
+proc rebuffer_chains {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && [string match rebuffer* [[$load getInst] getName]]} {
+                    lappend names [$inst getName] [[$load getInst] getName]
+                }
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+set chained [rebuffer_chains]
+puts "place: [llength $chained] rebuffer cells in chains"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup -verbose
+    puts "place: [llength [rebuffer_chains]] rebuffer cells in chains after the second repair"
+}
+global_connect
+detailed_placement
+optimize_mirroring
+set problems {}
+if {[catch {check_placement -verbose} message]} { lappend problems $message }
+record_check "placement legal" $problems
+check_supplies
+check_macros
+estimate_parasitics -placement
+
+# Report timing at the slow corner, in functional mode
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_to $build_dir/place_timing.rpt {
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 3
+    report_checks -path_delay min -group_path_count 3 -digits 3
+    report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end
+}
+
+# Report the area
+report_to $build_dir/place_area.rpt { report_design_area }
+
+set block [ord::get_db_block]
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set summary [open $build_dir/place.rpt w]
+puts $summary [format "wns_ns           %.3f" [sta::worst_slack -max]]
+puts $summary [format "tns_ns           %.3f" [sta::total_negative_slack -max]]
+puts $summary [format "hold_slack_ns    %.3f" [sta::worst_slack -min]]
+puts $summary [format "cells            %d" $cells]
+puts $summary [format "cell_area_um2    %.0f" $cell_area]
+puts $summary [format "macro_area_um2   %.0f" $macro_area]
+puts $summary [format "core_area_um2    %.0f" $core_area]
+puts $summary [format "utilization_pct  %.1f" [expr {100.0 * [rsz::utilization]}]]
+puts $summary [format "cell_utilization_pct %.1f" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+close $summary
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def

@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# Flow stage runner
+#
+# flow/stage.sh LEVEL STAGE OUTPUTS INPUTS SETTINGS COMMAND
+#
+# The stage runs again only when the hash of its inputs differs from its stamp. The hash covers the content
+# of every input file (script, previous stage's output, views), the stage's settings and the command, never
+# a file date, because the build folder outlives the checkout.
+
+set -euo pipefail
+
+level=$1
+stage=$2
+outputs=$3
+inputs=$4
+settings=$5
+command=$6
+
+build_dir=build/$level
+stamp=$build_dir/$stage.stamp
+log=$build_dir/$stage.log
+threads=${THREADS:-4}
+mkdir -p "$build_dir"
+
+# Hash the inputs
+hash_inputs() {
+    local file
+    for file in $inputs; do
+        if [[ ! -f $file ]]; then
+            echo "FAIL: $level $stage: input $file is missing" >&2
+            return 1
+        fi
+        printf '%s ' "$file"
+        sha256sum <"$file"
+    done
+    printf 'settings %s\n' "$settings"
+    printf 'threads %s\n' "$threads"
+    printf 'command %s\n' "$command"
+}
+listing=$(hash_inputs)
+hash=$(sha256sum <<<"$listing" | cut -d' ' -f1)
+
+# Skip a stage whose inputs and outputs are unchanged
+current=yes
+for output in $outputs; do
+    [[ -f $output ]] || current=no
+done
+if [[ $current == yes && -f $stamp && $(head -n1 "$stamp") == "$hash" ]]; then
+    echo "stage $level $stage: up to date"
+    exit 0
+fi
+
+# Run the stage
+rm -f "$stamp"
+echo "stage $level $stage: running, log $log"
+start=$(date +%s)
+status=0
+env LEVEL="$level" BUILD_DIR="$build_dir" THREADS="$threads" TMPDIR=/tmp $settings \
+    bash -c "$command" >"$log" 2>&1 || status=$?
+elapsed=$(( $(date +%s) - start ))
+if (( status != 0 )); then
+    grep -E '^(FAIL|Error|ERROR)|\[ERROR' "$log" | tail -n 5 >&2 || true
+    echo "stage $level $stage: FAILED after ${elapsed} s (exit $status), see $log" >&2
+    exit 1
+fi
+for output in $outputs; do
+    if [[ ! -f $output ]]; then
+        echo "stage $level $stage: FAILED, $output was not written" >&2
+        exit 1
+    fi
+done
+
+# Stamp the stage
+{
+    echo "$hash"
+    echo "$listing"
+} >"$stamp"
+echo "stage $level $stage: done in ${elapsed} s"

@@ -1,0 +1,59 @@
+# Otaru-AFC top sign-off
+
+include = "signoff/otaru_afc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/otaru_afc/synth.v"
+odb = "build/otaru_afc/final.odb"
+gds = "build/otaru_afc/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/otaru_afc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/otaru_afc.shift.sdc"]
+
+# macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "afc_stream"
+lef = "build/afc_stream/afc_stream.lef"
+gds = "build/afc_stream/final.gds"
+lib = { slow = "build/afc_stream/afc_stream_slow.lib", typical = "build/afc_stream/afc_stream_typ.lib", fast = "build/afc_stream/afc_stream_fast.lib" }
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test mode takes the reset pins straight to every flip-flop, and the tester holds them steady while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin clears its own two-stage synchronizer, whose output resets the domain"
+
+# ring and core handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.u_write_request_sync.d", "u_crossing.u_write_ack_sync.d", "u_crossing.status_request", "u_crossing.status_ack"]
+reason = "four-phase request and acknowledge of the register write and of the status snapshot, each into an afc_sync; synthesis names the write's request and acknowledge after the synchronizers' inputs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_write_address", "core_write_data", "u_crossing.held_status"]
+reason = "held without reset while the request is raised, and read only once the synchronized request has risen; synthesis names the write's held address and data after the top's wires"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces flip-flops by scan flip-flops and stitches the chains after placement"
