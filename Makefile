@@ -23,17 +23,27 @@ stage := flow/stage.sh
 stream_dir := build/$(stream)
 top_dir := build/$(top)
 stream_views := $(stream_dir)/$(stream).lef $(foreach corner,slow typ fast,$(stream_dir)/$(stream)_$(corner).lib)
+kit_gds := $(kit)/gds/sg13g2_stdcell.gds $(kit)/gds/$(sram).gds
+kit_lefs := $(kit)/lef/sg13g2_tech.lef $(kit)/lef/sg13g2_stdcell.lef $(kit)/lef/$(sram).lef
+repair_settings := CORNERS='slow fast' SETUP_MARGIN=0.05 HOLD_MARGIN=0.1
+stream_layers := ROUTING_LAYERS=Metal1-Metal5
+top_layers := ROUTING_LAYERS=Metal1-TopMetal1
+# Keep Metal1 for pin access, and leave Metal2 and Metal3 room for the detailed router.
+stream_adjustments := LAYER_ADJUSTMENTS='Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15'
+top_adjustments := LAYER_ADJUSTMENTS='Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15'
 
-.PHONY: all place stream top
-.PHONY: synth-stream floorplan-stream scan-stream pdn-stream place-stream abstract-stream
-.PHONY: synth-top floorplan-top scan-top pdn-top place-top
+.PHONY: all place gds signoff checks stream top
+.PHONY: synth-stream floorplan-stream scan-stream pdn-stream place-stream stitch-stream cts-stream route-stream
+.PHONY: finish-stream abstract-stream
+.PHONY: synth-top floorplan-top scan-top pdn-top place-top stitch-top cts-top route-top finish-top
 .PHONY: clean-stream clean-top
 .PHONY: ci cases
 
-all: place
+all: gds
 place: place-stream place-top
+gds: finish-stream finish-top
 stream: abstract-stream
-top: place-top
+top: finish-top
 
 # Partition
 
@@ -67,9 +77,36 @@ place-stream: pdn-stream
 		"SDC=constraints/$(stream).func.sdc PLACE_DENSITY=0.60 PLACE_TIMING_DRIVEN=1 ROUTING_LAYERS=Metal1-Metal5" \
 		"$(openroad) flow/place.tcl && flow/picture.sh $(stream_dir)/place.def $(stream_dir)/place.png"
 
-abstract-stream: place-stream
+stitch-stream: place-stream
+	@$(stage) $(stream) stitch "$(stream_dir)/stitch.odb $(stream_dir)/scan_chains.rpt" \
+		"flow/stitch.tcl flow/common.tcl $(stream_dir)/place.odb constraints/$(stream).func.sdc" \
+		"SDC=constraints/$(stream).func.sdc $(stream_layers)" \
+		"$(openroad) flow/stitch.tcl"
+
+cts-stream: stitch-stream
+	@$(stage) $(stream) cts $(stream_dir)/cts.odb \
+		"flow/cts.tcl flow/common.tcl flow/corners.tcl $(stream_dir)/stitch.odb $(kit_views) $(corner_views) constraints/$(stream).func.sdc" \
+		"SDC=constraints/$(stream).func.sdc $(stream_layers) $(repair_settings)" \
+		"$(openroad) flow/cts.tcl"
+
+route-stream: cts-stream
+	@$(stage) $(stream) route $(stream_dir)/route.odb \
+		"flow/route.tcl flow/common.tcl flow/corners.tcl $(stream_dir)/cts.odb $(kit_views) $(corner_views) constraints/$(stream).func.sdc" \
+		"SDC=constraints/$(stream).func.sdc $(stream_layers) $(stream_adjustments) $(repair_settings)" \
+		"$(openroad) flow/route.tcl"
+
+finish-stream: route-stream
+	@$(stage) $(stream) finish "$(stream_dir)/final.odb $(stream_dir)/final.def $(stream_dir)/final.v $(stream_dir)/final.spef $(stream_dir)/final.gds $(stream_dir)/final.png" \
+		"flow/finish.tcl flow/common.tcl flow/corners.tcl flow/stream.py flow/route_picture.sh flow/route_picture.py $(stream_dir)/route.odb $(kit_views) $(corner_views) $(kit_gds) constraints/$(stream).func.sdc" \
+		"SDC=constraints/$(stream).func.sdc $(stream_layers) $(repair_settings)" \
+		"$(openroad) flow/finish.tcl \
+		&& klayout -zz -r flow/stream.py -rd layout=$(stream_dir)/final.def -rd top=$(stream) \
+			-rd lefs='$(kit_lefs)' -rd gds='$(kit_gds)' -rd out=$(stream_dir)/final.gds \
+		&& flow/route_picture.sh $(stream_dir)/final.def $(stream_dir)/final.png"
+
+abstract-stream: finish-stream
 	@$(stage) $(stream) abstract "$(stream_views)" \
-		"flow/abstract.tcl flow/common.tcl $(stream_dir)/place.odb $(kit_views) $(corner_views) constraints/$(stream).func.sdc" \
+		"flow/abstract.tcl flow/common.tcl $(stream_dir)/final.odb $(stream_dir)/final.spef $(kit_views) $(corner_views) constraints/$(stream).func.sdc" \
 		"SDC=constraints/$(stream).func.sdc" \
 		"for corner in slow typ fast; do CORNER=\$$corner $(openroad) flow/abstract.tcl || exit 1; done"
 
@@ -104,6 +141,44 @@ place-top: pdn-top
 		"flow/place.tcl flow/common.tcl flow/picture.sh flow/picture.py $(top_dir)/pdn.odb $(stream_views) constraints/$(top).func.sdc" \
 		"PARTITION_DIR=$(stream_dir) SDC=constraints/$(top).func.sdc PLACE_DENSITY=0.60 PLACE_TIMING_DRIVEN=1 ROUTING_LAYERS=Metal1-TopMetal1" \
 		"$(openroad) flow/place.tcl && flow/picture.sh $(top_dir)/place.def $(top_dir)/place.png $(stream_dir)/$(stream).lef"
+
+stitch-top: place-top
+	@$(stage) $(top) stitch "$(top_dir)/stitch.odb $(top_dir)/scan_chains.rpt" \
+		"flow/stitch.tcl flow/common.tcl $(top_dir)/place.odb $(stream_views) $(stream_dir)/scan_chains.rpt constraints/$(top).func.sdc" \
+		"PARTITION_DIR=$(stream_dir) SDC=constraints/$(top).func.sdc $(top_layers)" \
+		"$(openroad) flow/stitch.tcl"
+
+cts-top: stitch-top
+	@$(stage) $(top) cts $(top_dir)/cts.odb \
+		"flow/cts.tcl flow/common.tcl flow/corners.tcl $(top_dir)/stitch.odb $(stream_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc" \
+		"PARTITION_DIR=$(stream_dir) SDC=constraints/$(top).func.sdc $(top_layers) $(repair_settings)" \
+		"$(openroad) flow/cts.tcl"
+
+route-top: cts-top
+	@$(stage) $(top) route $(top_dir)/route.odb \
+		"flow/route.tcl flow/common.tcl flow/corners.tcl $(top_dir)/cts.odb $(stream_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc" \
+		"PARTITION_DIR=$(stream_dir) SDC=constraints/$(top).func.sdc $(top_layers) $(top_adjustments) $(repair_settings)" \
+		"$(openroad) flow/route.tcl"
+
+finish-top: route-top
+	@$(stage) $(top) finish "$(top_dir)/final.odb $(top_dir)/final.def $(top_dir)/final.v $(top_dir)/final.spef $(top_dir)/final.gds $(top_dir)/final.png" \
+		"flow/finish.tcl flow/common.tcl flow/corners.tcl flow/stream.py flow/route_picture.sh flow/route_picture.py $(top_dir)/route.odb $(stream_views) $(stream_dir)/final.gds $(kit_views) $(corner_views) $(kit_gds) constraints/$(top).func.sdc" \
+		"PARTITION_DIR=$(stream_dir) SDC=constraints/$(top).func.sdc $(top_layers) $(repair_settings)" \
+		"$(openroad) flow/finish.tcl \
+		&& klayout -zz -r flow/stream.py -rd layout=$(top_dir)/final.def -rd top=$(top) \
+			-rd lefs='$(kit_lefs) $(stream_dir)/$(stream).lef' -rd gds='$(kit_gds) $(stream_dir)/final.gds' -rd out=$(top_dir)/final.gds \
+		&& flow/route_picture.sh $(top_dir)/final.def $(top_dir)/final.png $(stream_dir)/$(stream).lef"
+
+# Sign-off, both levels from RTL to GDS, the partition first
+
+signoff: gds
+	signoff run signoff/$(stream).toml --out build/signoff/$(stream)
+	signoff run signoff/$(top).toml --out build/signoff/$(top)
+	$(MAKE) checks
+
+# Further checks
+
+checks:
 
 # Checks and generated test cases
 

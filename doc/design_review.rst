@@ -30,8 +30,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R4
      - A finger that its timing loop has moved by one chip reads chip ``n+1`` while its code generator, stepped once per frame, still gives chip ``n``. The pilot despreads to about -24 dB and the finger is lost at its first chip crossing.
      - serious
-     - The chip field of the finger's position steps the code generator twice or not at all in a crossing frame, and drives the symbol and radio-frame counters.
-     - ``chip_cross``
+     - The plan's fix stepped the code by the chip field of the finger's position, twice or not at all in a crossing frame. Bench runs showed that this fix itself loses the finger: a finger that follows a drifting path moves its position by a chip while it still reads consecutive chips of the path, and the extra step put its code one chip off (pilot energy fell from about 180 to 3 per symbol). The failing case's premise does not hold for a tracking finger, because its loop moves it only as far as its path moves. The code now steps exactly once per group, and the symbol and radio-frame counters follow the code's chip index.
+     - ``chip_cross`` (a single path drifting by more than one chip later and earlier, across a radio-frame wrap)
    * - R5
      - Stream 0 beats in cycles ``9k`` and stream 1 in ``9k+4``. A reset released at ``9k+2`` makes the partitions count their first beats one apart, so the antennas' words differ by two samples, and a stream that starts late differs by more. The shared timing loop and the combiner then pair different air times.
      - serious

@@ -119,7 +119,7 @@ A beat presented in any cycle of window ``w`` holds samples ``2w`` and ``2w+1``.
 Prompt chips
 ~~~~~~~~~~~~
 
-Every active finger ``f`` of stream ``s`` gives one prompt point in every chip frame. The point of frame ``k`` leaves on ``chip{s}_*`` in cycle ``36k + 3f + 10``, so you can align fingers by slot: finger ``f`` always appears in slot ``3f + 10``. ``chip{s}_valid`` is low in every other cycle, and the other ``chip{s}_*`` outputs are then 0. The value is the interpolated prompt point defined in the specification, section *Interpolator*. Points leave whatever the chip index does: a finger that steps twice or not at all across a chip boundary still gives exactly one point in every frame, so a stream with ``n`` active fingers gives exactly ``n`` points in every chip period.
+Every active finger ``f`` of stream ``s`` gives one prompt point in every chip frame. The point of frame ``k`` leaves on ``chip{s}_*`` in cycle ``36k + 3f + 10``, so you can align fingers by slot: finger ``f`` always appears in slot ``3f + 10``. ``chip{s}_valid`` is low in every other cycle, and the other ``chip{s}_*`` outputs are then 0. The value is the interpolated prompt point defined in the specification, section *Interpolator*. A stream with ``n`` active fingers gives exactly ``n`` points in every chip period.
 
 Crystal loop outputs
 ~~~~~~~~~~~~~~~~~~~~

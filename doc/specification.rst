@@ -72,7 +72,7 @@ History
 
 Word ``n`` holds samples ``4n`` to ``4n+3``, sample ``4n+j`` in bits ``16j+15:16j`` with I in the low byte. It is written to bank ``n % 2`` at address ``(n >> 1) % 256``. Each bank is an ``afc_history_bank`` wrapper around one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` with its address and control registered beside it and a capture register on ``A_DOUT``. Its BIST inputs are tied off, ``A_DLY`` is tied to 1, and ``test_mode`` holds ``A_MEN`` low, so scan shift and capture can neither write nor read a bank.
 
-A word is complete when the beat of its second window arrives, or at the last cycle of that window if no beat came. The derotated word stands in the write register four cycles after the completing beat is presented, and is written in the first of the next four cycles in which its bank is not read. It can therefore be read by a read presented eight cycles after the completing beat (the statement of work allows 8).
+A word is complete when the beat of its second window arrives, or at the last cycle of that window if no beat came. The derotated word stands in the bank's input register four cycles after the completing beat is presented, and the bank writes it in that cycle or in one of the next three in which it is not read. It can therefore be read by a read presented eight cycles after the completing beat, which is the limit. The latency probe measures 8 over every arrival phase and group parity.
 
 The history is not cleared at reset. No finger can be applied before frame 256 (section *Configuration*), and by then every word has been written since the reset, so nothing that a finger reads is older than the reset.
 
@@ -130,7 +130,7 @@ Counting from the edge at which the bank captures the group's first address (the
    * - 9
      - the top's chip register at its east edge
 
-The early point runs one cycle ahead and the late point one cycle behind, through the same stages. The prompt leaves the top in cycle ``t + 10``, one cycle inside the limit of 10 cycles from read launch to east edge.
+The early point runs one cycle ahead and the late point one cycle behind, through the same stages. The prompt leaves the top in cycle ``t + 10``. From the edge that launches the read to the edge that registers the prompt at the top's east edge, that is 9 cycles. Counted from the cycle in which the address is on the bank's pins to the cycle in which the prompt is on the port, as the latency probe (``scripts/latency_probe``) counts, it is 10, which is the limit.
 
 Interpolator
 ~~~~~~~~~~~~
@@ -160,13 +160,7 @@ Each finger holds its position ``p``, an enable, and a pending assignment. The f
 * Otherwise ``p`` advances by one chip in every frame, plus the timing step if one applies at this group: ``p(k) = p(k-1) + 512 + step``.
 * If ``d < D_MIN`` then ``p = T(k) - D_MIN``, and if ``d > D_MAX`` then ``p = T(k) - D_MAX``, with a ``pstat_clamp`` pulse within 16 cycles of the group. An assignment outside the range is clamped and flagged the same way.
 
-An applied assignment also sets the finger's chip phase ``phi = (p - 256) mod 512`` (9 bits). Software assigns a finger at the centre of a chip of its path, so the path's chip boundaries lie half a chip either side of the assigned position and ``phi`` marks them on the local grid. The chip advance of a group is
-
-.. code-block:: text
-
-   advance = floor((p(k) - phi) / 512) - floor((p(k-1) - phi) / 512)      (modulo 2048)
-
-which is 0, 1 or 2 because a step is at most 32 and a clamp undoes at most the step. The first group after an assignment has no advance. Counting chips from ``phi`` rather than from multiples of 512 matters: a finger that follows its path across a multiple of 512 stays on the same chip of that path, and only a crossing of the path's own chip boundary steps the code twice or not at all.
+A step moves the prompt by at most 32 units, so consecutive reads of a finger lie 480 to 544 units apart, and the path's chips are 512 units long. The prompt therefore reads the next chip of its path in every frame, whether the path drifts or not, and the finger's code steps exactly once per group, except at the group that applies an assignment. The position's chip field is not a chip count of the path. A finger that follows a drifting path moves its position across multiples of 512 while it still reads consecutive chips, and a finger that leaves its path's chip centre is pulled back by its own loop, because its early and late points despread only against the chip that its code gives.
 
 The minimum delay follows from the write latency and the window in which the beat can fall. Word ``n`` is complete at the latest with a beat in cycle ``18n+17``, the last cycle of window ``2n+1``, or with no beat at all, so it can be read from cycle ``18n+25``. The late point reads word ``a+3 = floor((x+7)/4)`` in cycle ``36k+3f+2``, which is at least ``36k+2``, so ``18(a+3) + 25 <= 36k + 2`` must hold for finger 0. That needs ``a+3 <= 2k-2``, or ``x <= 8k - 12``, so ``D_MIN`` is 12 samples (768, 1.5 chips). A directed test holds a finger at exactly ``D_MIN`` with the beats at each of the nine window phases.
 
@@ -195,7 +189,7 @@ and the chip of the current state is
    zQ = x[4] ^ x[6] ^ x[15] ^ y[5] ^ y[6] ^ y[8] ^ y[9] ^ y[10] ^ y[11] ^ y[12] ^ y[13] ^ y[14] ^ y[15]
    ZI = 1 - 2 zI,   ZQ = 1 - 2 zQ
 
-Each finger also holds its chip index ``I`` in the radio frame and the x register at chip 0 of a frame. An applied assignment loads x, y, ``I`` and the chip-0 value from its record. A step at ``I = 38399`` sets ``I = 0``, reloads x from the chip-0 value and sets y to all ones. Any other step increments ``I`` and steps both registers. The code steps as many times as the group's chip advance, before that group's points are despread, so a finger that crosses a chip boundary by a timing step steps twice or not at all in that frame, and its code stays on the chip that its position reads.
+Each finger also holds its chip index ``I`` in the radio frame and the x register at chip 0 of a frame. An applied assignment loads x, y, ``I`` and the chip-0 value from its record. A step at ``I = 38399`` sets ``I = 0``, reloads x from the chip-0 value and sets y to all ones. Any other step increments ``I`` and steps both registers. The code steps once at every group except the one that applies an assignment, before that group's points are despread.
 
 Despreaders
 ~~~~~~~~~~~
@@ -207,7 +201,7 @@ For each finger there are early, prompt and late accumulators, 20 bits each for 
    dI = pI*ZI + pQ*ZQ
    dQ = pQ*ZI - pI*ZQ
 
-to its accumulator, so the CPICH symbol ``1 + j`` despreads to a positive real and imaginary part. A symbol is the set of chips with one value of ``floor(I/256)``. When a group's chip index enters a new symbol, the accumulated sums close that symbol before the group's own points are added, and the accumulators restart with them. A symbol normally has 256 points, 255 after a double step and 257 after a frame without one.
+to its accumulator, so the CPICH symbol ``1 + j`` despreads to a positive real and imaginary part. A symbol is the set of chips with one value of ``floor(I/256)``. When a group's chip index enters a new symbol (``I mod 256 = 0`` after its step), the accumulated sums close that symbol before the group's own points are added, and the accumulators restart with them. Every symbol has 256 points, except the first after an assignment, which starts at the assigned chip index.
 
 Discriminators and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,7 +221,7 @@ The early-minus-late difference and the cross product are rounded to nearest, si
 Chip output
 ~~~~~~~~~~~
 
-The prompt point of every group leaves the partition on ``chip_*`` in cycle ``t + 9``, with its finger number, whatever its chip advance. Early and late points are used only by the despreaders.
+The prompt point of every group leaves the partition on ``chip_*`` in cycle ``t + 9``, with its finger number. Early and late points are used only by the despreaders.
 
 Top
 ---

@@ -1,0 +1,48 @@
+Otaru-AFC runs
+==============
+
+Each row is one flow run that decided something. The record beside it gives the cause, the fix and the report lines. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty, hold at the same corner until the clock tree exists. Area is the standard-cell area without fill, decap or taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis
+     - both
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 604,267 and 98,010
+     - `first synthesis <2026-12-20-first-synthesis.rst>`_
+   * - placement trial
+     - ``afc_stream``
+     - detailed placement
+     - -0.094
+     - -0.267
+     - -0.467 (ideal clock)
+     - not routed
+     - not routed
+     - 534,043
+     - `placement trial <2026-12-20-placement-trial.rst>`_
+   * - placement trial
+     - ``otaru_afc``
+     - detailed placement
+     - +1.198
+     - 0
+     - +0.265 (ideal clock)
+     - not routed
+     - not routed
+     - 116,550
+     - `placement trial <2026-12-20-placement-trial.rst>`_
