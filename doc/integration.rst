@@ -27,4 +27,4 @@ Software sequence
 4. Write ``CTRL`` to enable the timing loops and the crystal loop.
 5. Poll ``STATUS``, ``FLAGS0``, ``FLAGS1`` and ``RING_FLAGS``, and read ``TCXO``, ``ROT`` and ``FERR`` as needed.
 
-An assignment takes effect at the first symbol boundary of the local time base (every 9,216 cycles) after it lands, so the finger's record must describe the code state at the chip that its position reads in that frame.
+An assignment takes effect at the first symbol boundary of the local time base (every 9,216 cycles, 1,024 windows) after it lands, so the finger's record must describe the code state at the chip that its position reads in that frame. To know which boundary that is, read ``TIME0`` and ``TIME1`` before you stage the record. They give the window within the symbol period and the period number, as the last snapshot saw them, which is at most a few ring cycles old. The assignment applies at the first boundary after ``ASSIGN`` lands. Estimate when it lands by counting the frame and the eight idle ring cycles after it (about 9 windows at 20 MHz) for each write, and a margin for your own delays. If the sequence would end within the last 2 windows of a period or its first 5, aim one period later, because the top holds an assignment back around a boundary. Read ``TIME1`` again after ``ASSIGN`` if you need to confirm that the write landed in the period that you planned.

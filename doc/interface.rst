@@ -271,6 +271,12 @@ Registers are eight bits wide. ``ring`` registers live in the ring domain. ``cor
      - R, W1C
      - 0x00
      - bits 3:0 clamp flag of streams 3:0, sticky
+   * - 0x29, 0x2A
+     - ``TIME0``, ``TIME1``
+     - mirror
+     - R
+     - 0x00
+     - local time base at the snapshot: bits 9:0 the window in the current symbol period (0 to 1023), bits 15:10 the symbol period modulo 64
 
 The mirror's reset value (ring reset) is 0 in every register. Once the core is out of reset, the first snapshot lands within a few ring cycles, and a core reset sets ``RESTARTED`` in the core, so the mirror shows 0x02 in ``STATUS`` after it.
 
@@ -283,7 +289,7 @@ Each write to a core register crosses on its own, as an address and a data byte 
 
 While the core is in reset it accepts no crossing. A request raised during a core reset waits and lands after the reset ends, and a second write meanwhile sets ``OVERRUN``. Writes that land during a core reset are not lost, but everything they configured is lost by that reset if they landed before it.
 
-The core sends its status to the mirror the same way, as one snapshot of ``tcxo_word``, ``rot_word``, the frequency error, ``STATUS`` and the flags, repeated as fast as the handshake allows. The snapshot's held registers in the core have no reset, so a snapshot in flight when the core is reset lands whole. A ring read of a status register returns the last snapshot that landed.
+The core sends its status to the mirror the same way, as one snapshot of ``tcxo_word``, ``rot_word``, the frequency error, ``STATUS``, the flags and the local time, repeated as fast as the handshake allows. The snapshot's held registers in the core have no reset, so a snapshot in flight when the core is reset lands whole. A ring read of a status register returns the last snapshot that landed.
 
 Orders that are free and outcomes where requests meet
 -----------------------------------------------------

@@ -146,7 +146,6 @@ class FingerState:
     def __init__(self):
         self.enable = False
         self.position = 0
-        self.chip_phase = 0
         self.x = 0
         self.y = 0
         self.x_init = 0
@@ -194,7 +193,6 @@ class AfcModel:
         self.interval_sums = {}
         self.reports = []
         self.report_cycles = set()
-        self.timing_events = []
         self.grid_events = []
         self.positions = []
         self.clamp_events = []
@@ -331,7 +329,6 @@ class AfcModel:
             self.clamp_events.append((CYCLES_PER_FRAME * frame + 3 * finger, carrier, finger, delay))
         state.enable = True
         state.position = (512 * frame - bounded) & POSITION_MASK
-        state.chip_phase = (state.position - 256) & 511
         state.x = record["x"]
         state.y = record["y"]
         state.x_init = record["x_init"]
@@ -353,22 +350,20 @@ class AfcModel:
             position = (frame_time - D_MAX) & POSITION_MASK
             self.clamp_events.append((CYCLES_PER_FRAME * frame + 3 * finger, carrier, finger, delay))
         state.position = position
-        phase = state.chip_phase
-        advance = (((position - phase) >> 9) - ((previous - phase) >> 9)) & 2047
-        if advance != 1:
-            self.timing_events.append((frame, carrier, finger, advance, state.index))
-        # Record crossings of a multiple of 512
+
+        # Record crossings of a multiple of 512, which leave the code alone
         if ((position >> 9) - (previous >> 9)) & 2047 != 1:
-            self.grid_events.append((frame, carrier, finger, advance, state.index))
-        for _ in range(advance):
-            if state.index == CHIPS_PER_RADIO_FRAME - 1:
-                state.index = 0
-                state.x = state.x_init
-                state.y = (1 << 18) - 1
-            else:
-                state.index = (state.index + 1) & 0xFFFF
-                state.x = step_x(state.x)
-                state.y = step_y(state.y)
+            self.grid_events.append((frame, carrier, finger, position, state.index))
+
+        # Step the code once
+        if state.index == CHIPS_PER_RADIO_FRAME - 1:
+            state.index = 0
+            state.x = state.x_init
+            state.y = (1 << 18) - 1
+        else:
+            state.index = (state.index + 1) & 0xFFFF
+            state.x = step_x(state.x)
+            state.y = step_y(state.y)
 
     def run_group(self, carrier, finger, frame, new_symbol, fresh):
         state = self.finger_states[carrier][finger]
@@ -433,9 +428,8 @@ class AfcModel:
                         fresh = True
                         new_symbol = False
                     elif state.enable:
-                        symbol = state.index >> 8
                         self.advance_finger(carrier, finger, frame)
-                        new_symbol = (state.index >> 8) != symbol
+                        new_symbol = (state.index & 255) == 0
                     else:
                         state.step = None
                         continue

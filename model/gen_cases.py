@@ -85,11 +85,12 @@ SAMPLE_RATE = 30.72e6
 
 
 class Path:
-    """One propagation path: delay knots (sample, delay in 1/64 sample) and a gain per antenna."""
+    """One propagation path: delay knots (sample, delay in 1/64 sample), a gain per antenna and its cell."""
 
-    def __init__(self, knots, gains):
+    def __init__(self, knots, gains, cell=0):
         self.knots = knots if isinstance(knots, list) else [(0, knots)]
         self.gains = gains
+        self.cell = cell
 
     def delay(self, sample):
         knots = self.knots
@@ -107,32 +108,39 @@ def gain(amplitude, degrees):
     return (int(round(512 * amplitude * math.cos(angle))), int(round(512 * amplitude * math.sin(angle))))
 
 
-class Carrier:
-    def __init__(self, code_number, frame_offset, paths, offset_hz, noise, seed):
+class Cell:
+    """Scrambling code of one cell and its chip index at sample 0."""
+
+    def __init__(self, code_number, frame_offset):
         self.code = afc.CellCode(code_number)
         self.frame_offset = frame_offset
+        self.chips = [((zi - zq), (zi + zq)) for zi, zq in self.code.chips]
+
+
+class Carrier:
+    """Paths of one or more cells, given as (code number, frame offset), on one carrier."""
+
+    def __init__(self, cells, paths, offset_hz, noise, seed):
+        self.cells = [Cell(code_number, frame_offset) for code_number, frame_offset in cells]
         self.paths = paths
         self.offset_hz = offset_hz
         self.noise = noise
         self.seed = seed
-        self.chips = [((zi - zq), (zi + zq)) for zi, zq in self.code.chips]
 
-    def chip_index(self, position, path_delay):
-        return ((position - path_delay) >> 9) + self.frame_offset
-
-    def record(self, frame, delay, path):
+    def record(self, frame, delay, path, tolerance=CENTRE_TOLERANCE):
         """Code record of the path's chip at the prompt, which must sit near that chip's centre."""
+        cell = self.cells[path.cell]
         position = 512 * frame - delay
         path_delay = path.delay(position >> 6)
         offset = (position - path_delay) % 512 - 256
-        if abs(offset) > CENTRE_TOLERANCE:
+        if abs(offset) > tolerance:
             raise SystemExit("finger at delay %d is %d off the centre of its path's chip" % (delay, offset))
-        index = self.chip_index(position, path_delay) % afc.CHIPS_PER_RADIO_FRAME
+        index = (((position - path_delay) >> 9) + cell.frame_offset) % afc.CHIPS_PER_RADIO_FRAME
         return {
             "delay": delay,
-            "x": self.code.x_states[index],
-            "y": self.code.y_states[index],
-            "x_init": self.code.x_init,
+            "x": cell.code.x_states[index],
+            "y": cell.code.y_states[index],
+            "x_init": cell.code.x_init,
             "index": index,
         }
 
@@ -141,15 +149,14 @@ class Carrier:
         random = Random(self.seed * 7 + antenna)
         step = int(round(self.offset_hz / SAMPLE_RATE * (1 << 32))) & 0xFFFFFFFF
         noise_scale = int(round(self.noise * math.sqrt(3) * 1024))
-        chips = self.chips
         length = afc.CHIPS_PER_RADIO_FRAME
-        offset = self.frame_offset
+        sources = [(path, self.cells[path.cell].chips, self.cells[path.cell].frame_offset) for path in self.paths]
         phase = 0
         output = []
         for sample in range(count):
             total_i = 0
             total_q = 0
-            for path in self.paths:
+            for path, chips, offset in sources:
                 tau = 64 * sample - path.delay(sample)
                 chip = tau >> 9
                 within = tau & 511
@@ -427,9 +434,9 @@ def run_case(case):
     for check in case.checks:
         check(model)
     size = write_case(case, model)
-    print("%s: %d ring writes, %d reports, %d crystal outputs, %d timing events, %d clamps, %.1f MB, %.1f s"
+    print("%s: %d ring writes, %d reports, %d crystal outputs, %d crossings of 512, %d clamps, %.1f MB, %.1f s"
           % (case.name, len(case.writes), len(model.reports), len(model.crystal_events),
-             len(model.timing_events), len(model.clamp_events), size / 1e6, time.time() - started), flush=True)
+             len(model.grid_events), len(model.clamp_events), size / 1e6, time.time() - started), flush=True)
     return model
 
 
@@ -439,32 +446,32 @@ def show_loop(name, model, intervals=None):
               % (name, interval, "hold" if ferr is None else ferr, cross, energy, rot, tcxo))
 
 
+def prompt_position(frame, position):
+    """Absolute position of a prompt in a frame, in 1/64 sample."""
+    frame_time = 512 * frame
+    return frame_time - afc.signed(frame_time - position, 20)
+
+
 def centre_offset(frame, position, path):
     """Distance of a prompt in a frame from the centre of the path's nearest chip, in 1/64 sample."""
-    frame_time = 512 * frame
-    position = frame_time - afc.signed(frame_time - position, 20)
+    position = prompt_position(frame, position)
     return (position - path.delay(position >> 6)) % 512 - 256
 
 
 def tracking(model, carrier, finger, path):
-    """Offset from the path, summed prompt energy and error of each report pair of one finger."""
+    """Offset from the path, summed prompt energy, error and chip index of each report pair of one finger."""
     energies = {}
+    indices = {}
     for cycle, stream, number, early_late, energy, cross, index in model.reports:
         if number == finger and stream // 2 == carrier:
             frame = (cycle - 3 * finger - 16) // afc.CYCLES_PER_FRAME
             energies[frame] = energies.get(frame, 0) + energy
+            indices[frame] = index
     rows = []
     for frame, row_carrier, row_finger, position, error in model.positions:
         if row_carrier == carrier and row_finger == finger:
-            offset = 0 if path is None else centre_offset(frame, position, path)
-            rows.append((frame, offset, energies[frame], error, position))
+            rows.append((frame, centre_offset(frame, position, path), energies[frame], error, position, indices[frame]))
     return rows
-
-
-def show_tracking(name, model, carrier, finger, path):
-    for frame, offset, energy, error, position in tracking(model, carrier, finger, path):
-        print("%s:   frame %5d carrier %d finger %d offset %4d position mod 512 %3d energy %6d error %6d"
-              % (name, frame, carrier, finger, offset, position % 512, energy, error))
 
 
 # Runs
@@ -477,13 +484,13 @@ def show_tracking(name, model, carrier, finger, path):
 # paths move by the rounding alone. The frequency error does not depend on
 # the report scale, but it lags the rotator word by about one interval, so
 # KP = KI = 9 settles within three intervals, where the former 0x9A overshot
-# by a third and rang. chip_cross has no frequency offset and two fingers on
-# clipped samples, whose noise 0x57 keeps down to a few units of the
-# rotator word.
+# by a third and rang. The chip_cross fingers lag their paths by 64 to 96,
+# where K = 255 asks for steps of about 60, so every step is clamped to 32
+# and the fingers keep pace with a drift of 32 in every symbol.
 LOOP_GAINS = {
     "workload": (255, 0x99),
     "min_delay": (255, 0x99),
-    "chip_cross": (255, 0x57),
+    "chip_cross": (255, 0x99),
     "stream_offset": (255, 0x99),
     "no_fingers": (255, 0x99),
 }
@@ -500,6 +507,15 @@ def require(condition, message):
         raise SystemExit("check failed: " + message)
 
 
+# Two cells on every carrier, as in softer handover between two sectors of
+# one site, with their own scrambling codes and a common frame timing. The
+# paths alternate between the cells, and so do the fingers, which take path
+# finger % 5. Every chip-0 x value has bit 15 set, and every finger's code
+# wraps early in the run.
+WORKLOAD_CELLS = [[(146 * 16, 38109), (14 * 16, 38109)], [(23 * 16, 38019), (200 * 16, 38019)]]
+WORKLOAD_PATH_CELLS = [0, 1, 0, 1, 0]
+
+
 def case_workload(fingers):
     case = Case("workload", fingers, 9)
     spread = [0, 3 * 512 + 60, 7 * 512 - 90, 11 * 512 + 30, 16 * 512 - 40]
@@ -510,10 +526,14 @@ def case_workload(fingers):
         paths = []
         for number, (delay, amplitude) in enumerate(zip(spread, amplitudes)):
             gains = [gain(amplitude * (0.7 + 0.6 * random.below(1000) / 1000), random.below(360)) for _ in range(2)]
-            paths.append(Path(delay + 37 * carrier, gains))
-        carriers.append(Carrier((37, 205)[carrier] * 16, (12000, 30000)[carrier], paths, 320.0, 6.0, 11 + carrier))
+            paths.append(Path(delay + 37 * carrier, gains, WORKLOAD_PATH_CELLS[number]))
+        carriers.append(Carrier(WORKLOAD_CELLS[carrier], paths, 320.0, 6.0, 11 + carrier))
     case.carriers = carriers
+    for carrier in range(2):
+        first, second = (cell.code.x_init for cell in carriers[carrier].cells)
+        require(first != second and (first >> 15) & (second >> 15) & 1, "workload cells differ in x and set bit 15")
 
+    # Assign cell by cell, so that the code fields are staged only when the cell changes.
     schedule = case.schedule
     set_gains(case)
     schedule.register(afc.REG_CTRL, 3, 0, label="ctrl")
@@ -521,12 +541,14 @@ def case_workload(fingers):
     offsets = [0, 6, -8, 12, -4, 16, -16, 10, 8, -12]
     frames = []
     for carrier in range(2):
-        for finger in range(fingers):
-            path_number = finger % len(spread)
-            path = carriers[carrier].paths[path_number]
-            delay = reference - path.delay(0) - offsets[finger]
-            record = carriers[carrier].record(256, delay, path)
-            frames.append(schedule.assign(carrier, finger, record))
+        for cell in range(2):
+            for finger in range(fingers):
+                path = carriers[carrier].paths[finger % len(spread)]
+                if path.cell != cell:
+                    continue
+                delay = reference - path.delay(0) - offsets[finger]
+                record = carriers[carrier].record(256, delay, path)
+                frames.append(schedule.assign(carrier, finger, record))
     require(max(frames) == 256, "workload assignments all apply at frame 256")
     case.figure_frame = max(frames)
 
@@ -537,7 +559,8 @@ def case_workload(fingers):
             for finger in range(fingers):
                 path_number = finger % len(spread)
                 path = carriers[carrier].paths[path_number]
-                seen = [row[1] for row in tracking(model, carrier, finger, path)]
+                rows = tracking(model, carrier, finger, path)
+                seen = [row[1] for row in rows]
                 final = centre_offset(last, model.finger_states[carrier][finger].position, path)
                 print("workload:   carrier %d finger %d offsets from the path centre %s, %d at the end"
                       % (carrier, finger, " ".join("%d" % offset for offset in seen), final))
@@ -549,7 +572,16 @@ def case_workload(fingers):
                     require(3 * abs(final) <= 2 * start, "timing loop pulls finger %d of carrier %d in" % (finger, carrier))
                 if path_number < 2:
                     require(abs(final) <= 5, "finger %d of carrier %d settles on its path" % (finger, carrier))
-        require(not model.timing_events, "no chip crossings in the workload")
+
+                # The first full symbol after the radio frame wrap must reach a crystal loop update
+                # inside the run, so that a wrong chip-0 x changes the rotator word and the chips.
+                wraps = [row[0] for row in rows if row[5] == 0]
+                later = [row[0] for row in rows if wraps and row[0] > wraps[0]]
+                print("workload:   carrier %d finger %d wraps at frame %s, next report at frame %s"
+                      % (carrier, finger, wraps[0] if wraps else "none", later[0] if later else "none"))
+                require(len(wraps) == 1 and later and later[0] < afc.FRAMES_PER_SYMBOL * 7,
+                        "finger %d of carrier %d wraps once, early in the run" % (finger, carrier))
+        require(not model.grid_events, "no finger crosses a multiple of 512 in the workload")
         require(not model.clamp_events, "no clamps in the workload")
         # 320 Hz is 175 units of the rotator word
         for interval, ferr, cross, energy, rot, tcxo in model.ferr_history[-4:]:
@@ -574,7 +606,7 @@ def case_min_delay(fingers):
             Path(middle, [gain(28, random.below(360)), gain(32, random.below(360))]),
             Path(far, [gain(36, random.below(360)), gain(32, random.below(360))]),
         ]
-        carriers.append(Carrier((63, 120)[carrier] * 16, (5000, 20000)[carrier], paths, -210.0, 6.0, 21 + carrier))
+        carriers.append(Carrier([((63, 120)[carrier] * 16, (5000, 20000)[carrier])], paths, -210.0, 6.0, 21 + carrier))
     case.carriers = carriers
 
     # moving beat phases, missing and doubled beats
@@ -619,81 +651,79 @@ def case_min_delay(fingers):
     return case
 
 
-def crossing_energies(model, carrier, finger, frame):
-    """Summed prompt energy of the last report pair before a frame and of the first one after it."""
-    before = None
-    after = None
-    for row in tracking(model, carrier, finger, None):
-        if row[0] < frame:
-            before = row[2]
-        elif row[0] > frame and after is None:
-            after = row[2]
-    return before, after
+# Path drift per symbol, finger lag at assignment and length of chip_cross
+CROSS_RATE = 32
+CROSS_LAG = 64
+CROSS_SYMBOLS = 18
 
 
 def case_chip_cross(fingers):
-    case = Case("chip_cross", fingers, 13)
+    case = Case("chip_cross", fingers, CROSS_SYMBOLS)
     reference = 24 * 512 + 256
     symbol = 8 * afc.FRAMES_PER_SYMBOL
     start = 8 * 256
 
-    # Each carrier holds a pair of equal rays one chip apart in antiphase,
-    # which drifts by two thirds of a chip, later on carrier 0 and earlier
-    # on carrier 1. The finger on the first ray starts 16 ahead of its centre
-    # in the direction of the drift and follows it across a multiple of 512
-    # and then across its own chip boundary, where the code steps twice
-    # (carrier 0) or not at all (carrier 1) and so moves the finger onto the
-    # second ray at the same place. A single ray could not be followed that
-    # far, because the chip phase stays where the assignment put it. The
-    # antiphase ray pushes the finger 43 towards that boundary, which lets it
-    # cross in 11 symbols at the loop's top speed. Both cross in frame 3067,
-    # which the radio frame offset makes the wrap of the chip index. The
-    # frame of a crossing depends on the codes through the clipped samples,
-    # so the scrambling codes were chosen to give it, and any change to the
-    # run needs a new choice.
-    plans = [(0, 0, 4 * 512 + 160, 1, 18), (1, 1, 9 * 512 + 300, -1, 77)]
+    # One path on each carrier, still until the assignment at frame 256 and
+    # then drifting at the loop's top speed, later on carrier 0 and earlier
+    # on carrier 1. Each finger is assigned CROSS_LAG behind its path's
+    # centre, so that every step is a whole 32 and the finger has moved one
+    # chip after 16 reports. Its position starts 40 short of a multiple of
+    # 512, which it crosses at the second step, and it passes half a chip
+    # from where it was assigned at the ninth. The first symbol holds 255
+    # chips from index 38145, so it closes at the wrap of the radio frame
+    # and is the reference energy before the first step.
+    plans = [(0, 0, 4 * 512 + 280, 1, 18), (1, fingers - 1, 9 * 512 + 232, -1, 77)]
     carriers = []
     for carrier, finger, delay, direction, code in plans:
-        motion = [(0, delay), (start, delay), (start + 11 * symbol, delay + direction * 300),
-                  (start + 13 * symbol, delay + direction * 340)]
-        first = Path(motion, [gain(70, 10 + 97 * carrier), gain(70, 200 + 53 * carrier)])
-        second = Path([(t, d - direction * 512) for t, d in motion],
-                      [gain(70, 190 + 97 * carrier), gain(70, 20 + 53 * carrier)])
-        carriers.append(Carrier(16 * code, 38400 - 3041, [first, second], 0.0, 3.0, 31 + carrier))
+        span = 2 * case.windows // symbol + 1
+        motion = [(0, delay), (start, delay), (start + span * symbol, delay + span * CROSS_RATE * direction)]
+        path = Path(motion, [gain(80, 10 + 97 * carrier), gain(80, 200 + 53 * carrier)])
+        carriers.append(Carrier([(16 * code, 38400 - 486)], [path], 250.0, 6.0, 31 + carrier))
     case.carriers = carriers
 
     schedule = case.schedule
     set_gains(case)
     schedule.register(afc.REG_CTRL, 3, 0, label="ctrl")
+    assigned = {}
     for carrier, finger, delay, direction, code in plans:
         path = carriers[carrier].paths[0]
-        record = carriers[carrier].record(256, reference - delay - 16 * direction, path)
-        schedule.assign(carrier, finger, record)
+        record = carriers[carrier].record(256, reference - delay + direction * CROSS_LAG, path, CROSS_LAG)
+        require(record["index"] == 38145, "chip_cross assignment at index 38145")
+        require(schedule.assign(carrier, finger, record) == 256, "chip_cross assignments apply at frame 256")
+        assigned[carrier] = (512 * 256 - record["delay"]) & afc.POSITION_MASK
 
     def check(model):
-        for frame, carrier, finger, advance, index in model.timing_events:
-            print("chip_cross:   frame %5d carrier %d finger %d advance %d index %5d" % (frame, carrier, finger, advance, index))
-        for frame, carrier, finger, advance, index in model.grid_events:
-            print("chip_cross:   frame %5d carrier %d finger %d crosses a multiple of 512, advance %d" % (frame, carrier, finger, advance))
-        for carrier, finger, delay, direction, code in plans:
-            show_tracking("chip_cross", model, carrier, finger, carriers[carrier].paths[0])
+        for frame, carrier, finger, position, index in model.grid_events:
+            print("chip_cross:   frame %5d carrier %d finger %d crosses a multiple of 512 at index %5d"
+                  % (frame, carrier, finger, index))
         show_loop("chip_cross", model)
+        last = CROSS_SYMBOLS * afc.FRAMES_PER_SYMBOL
         for carrier, finger, delay, direction, code in plans:
-            own = [e for e in model.timing_events if e[1:3] == (carrier, finger)]
-            grid = [e for e in model.grid_events if e[1:3] == (carrier, finger)]
-            wanted = 2 if direction > 0 else 0
-            require(own and own[0][3] == wanted and own[0][4] == 0,
-                    "carrier %d finger %d crosses its own chip boundary first with advance %d at the wrap" % (carrier, finger, wanted))
-            require(grid and grid[0][3] == 1 and grid[0][0] < own[0][0],
-                    "carrier %d finger %d crosses a multiple of 512 without a code step before" % (carrier, finger))
-            for event in grid + own:
-                before, after = crossing_energies(model, carrier, finger, event[0])
-                if after is None:
-                    continue
-                print("chip_cross:   carrier %d finger %d crossing at frame %d, energy %d before and %d after"
-                      % (carrier, finger, event[0], before, after))
-                require(2 * after >= before, "carrier %d finger %d keeps its energy after the crossing at frame %d"
-                        % (carrier, finger, event[0]))
+            path = carriers[carrier].paths[0]
+            rows = [row for row in tracking(model, carrier, finger, path) if row[0] < last]
+            grid = [event[0] for event in model.grid_events if event[1:3] == (carrier, finger)]
+            reference_energy = rows[0][2]
+            require(rows[0][5] == 0, "carrier %d finger %d closes its first symbol at the radio frame wrap" % (carrier, finger))
+            crossed = False
+            passed = False
+            final = None
+            for number, (frame, offset, energy, error, position, index) in enumerate(rows):
+                moved = afc.signed(position - assigned[carrier] - 512 * (frame - 256), 20)
+                crossed = crossed or any(event < frame for event in grid)
+                passed = passed or direction * moved > 256
+                drift = path.delay(prompt_position(frame, position) >> 6) - delay
+                print("chip_cross:   carrier %d finger %d report %2d frame %5d index %5d moved %4d offset %4d "
+                      "drift %4d energy %5d (%.2f) error %5d"
+                      % (carrier, finger, number + 1, frame, index, moved, offset, drift, energy,
+                         energy / reference_energy, error))
+                require(abs(offset) <= 128, "carrier %d finger %d stays within a quarter chip of its path" % (carrier, finger))
+                require(4 * abs(energy - reference_energy) <= reference_energy,
+                        "carrier %d finger %d keeps its energy within 25%% at frame %d" % (carrier, finger, frame))
+                final = (moved, drift, crossed, passed)
+            moved, drift, crossed, passed = final
+            require(crossed and passed and direction * moved >= 512 and direction * drift > 512,
+                    "carrier %d finger %d follows its path across a multiple of 512, half a chip and one chip"
+                    % (carrier, finger))
     case.checks.append(check)
     return case
 
@@ -706,7 +736,7 @@ def case_stream_offset(fingers):
         random = Random(401 + carrier)
         paths = [Path(512 * (2 + 3 * n) + 20 * n, [gain(45 - 6 * n, random.below(360)), gain(40 - 5 * n, random.below(360))])
                  for n in range(3)]
-        carriers.append(Carrier((5, 400)[carrier] * 16, (100, 7000)[carrier], paths, 150.0, 6.0, 41 + carrier))
+        carriers.append(Carrier([((5, 400)[carrier] * 16, (100, 7000)[carrier])], paths, 150.0, 6.0, 41 + carrier))
     case.carriers = carriers
     starts = [0, 700, 0, 1400]
     phases = [1, 7, 8, 3]
@@ -735,7 +765,7 @@ def case_no_fingers(fingers):
         random = Random(501 + carrier)
         paths = [Path(512 * (1 + 4 * n) - 30 * n, [gain(60 - 15 * n, random.below(360)), gain(55 - 12 * n, random.below(360))])
                  for n in range(2)]
-        carriers.append(Carrier((9, 310)[carrier] * 16, (3000, 9000)[carrier], paths, 420.0, 6.0, 51 + carrier))
+        carriers.append(Carrier([((9, 310)[carrier] * 16, (3000, 9000)[carrier])], paths, 420.0, 6.0, 51 + carrier))
     case.carriers = carriers
 
     schedule = case.schedule

@@ -14,7 +14,6 @@ module afc_code_generator #(
     input  wire               group,
     input  wire [3:0]         group_finger,
     input  wire               load,
-    input  wire [1:0]         advance,
     output wire [FINGERS-1:0] code_i,
     output wire [FINGERS-1:0] code_q,
     output wire               symbol_close
@@ -67,7 +66,7 @@ module afc_code_generator #(
             afc_register_bank #(.WIDTH(52)) u_state (
                 .clk(clk),
                 .scan_en(scan_en),
-                .enable(own_group & (load | (|advance))),
+                .enable(own_group),
                 .d(next_state),
                 .q(state[f])
             );
@@ -96,27 +95,17 @@ module afc_code_generator #(
     wire [15:0] index = state[select][15:0];
     wire [17:0] first_x = x_init[select];
 
-    // detect the radio-frame end in either step
-    wire wrap_first = index == LAST_INDEX;
-    wire wrap_second = index == LAST_INDEX - 16'd1;
-
-    // step once
-    wire [17:0] single_x = wrap_first ? first_x : step_x(x);
-    wire [17:0] single_y = wrap_first ? ALL_ONES : step_y(y);
-    wire [15:0] single_index = wrap_first ? 16'd0 : index + 16'd1;
-
-    // step twice
-    wire [17:0] double_x = wrap_first ? step_x(first_x) : wrap_second ? first_x : step_x(step_x(x));
-    wire [17:0] double_y = wrap_first ? step_y(ALL_ONES) : wrap_second ? ALL_ONES : step_y(step_y(y));
-    wire [15:0] double_index = wrap_first ? 16'd1 : wrap_second ? 16'd0 : index + 16'd2;
+    // step once, or restart the radio frame after index 38399
+    wire wrap = index == LAST_INDEX;
+    wire [17:0] stepped_x = wrap ? first_x : step_x(x);
+    wire [17:0] stepped_y = wrap ? ALL_ONES : step_y(y);
+    wire [15:0] stepped_index = wrap ? 16'd0 : index + 16'd1;
 
     // load the pending record or take the stepped state
-    wire [51:0] stepped = advance[1] ? {double_x, double_y, double_index} : {single_x, single_y, single_index};
+    assign next_state = load ? pending[select] : {stepped_x, stepped_y, stepped_index};
 
-    assign next_state = load ? pending[select] : stepped;
-
-    // Flag a step out of the last chips of a symbol. Index 38399 is 0x95ff, so the
+    // Flag a step out of the last chip of a symbol. Index 38399 is 0x95ff, so the
     // radio-frame wrap closes by the same rule.
-    assign symbol_close = group & ~load & (advance[1] | (advance[0] & index[0])) & (&index[7:1]);
+    assign symbol_close = group & ~load & (&index[7:0]);
 
 endmodule

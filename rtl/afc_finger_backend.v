@@ -12,7 +12,6 @@ module afc_finger_backend #(parameter FINGERS = `AFC_FINGERS) (
     input  wire        group_valid,
     input  wire [3:0]  group_finger,
     input  wire        group_load,
-    input  wire [1:0]  group_advance,
     input  wire        point_valid,
     input  wire [1:0]  point_kind,
     input  wire [3:0]  point_finger,
@@ -71,7 +70,6 @@ module afc_finger_backend #(parameter FINGERS = `AFC_FINGERS) (
     reg       group_active;
     reg [3:0] group_current;
     reg       group_apply;
-    reg [1:0] group_step;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -84,7 +82,6 @@ module afc_finger_backend #(parameter FINGERS = `AFC_FINGERS) (
     always @(posedge clk) begin
         group_current <= group_finger;
         group_apply <= group_load;
-        group_step <= group_advance;
     end
 
     // step the group's code
@@ -104,7 +101,6 @@ module afc_finger_backend #(parameter FINGERS = `AFC_FINGERS) (
         .group(group_active),
         .group_finger(group_current),
         .load(group_apply),
-        .advance(group_step),
         .code_i(code_i),
         .code_q(code_q),
         .symbol_close(close_6)

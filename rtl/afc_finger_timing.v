@@ -21,7 +21,6 @@ module afc_finger_timing #(
     output reg         group_valid,
     output reg  [3:0]  group_finger,
     output reg         group_load,
-    output reg  [1:0]  group_advance,
     output reg  [16:0] group_position,
     output reg         clamp
 );
@@ -45,7 +44,6 @@ module afc_finger_timing #(
     reg        select_pending_enable;
     reg        select_pending_clamp;
     reg [16:0] select_pending_delay;
-    reg [8:0]  select_phase;
 
     reg [19:0] new_position;
     reg        active;
@@ -58,7 +56,6 @@ module afc_finger_timing #(
     wire [FINGERS-1:0]    pending_enable_all;
     wire [FINGERS-1:0]    pending_clamp_all;
     wire [FINGERS*17-1:0] pending_delay_all;
-    wire [FINGERS*9-1:0]  phase_all;
 
     wire        assign_write;
     wire [16:0] assign_delay;
@@ -79,10 +76,6 @@ module afc_finger_timing #(
     wire [10:0] frame_near;
     wire [10:0] frame_far;
     wire [19:0] load_position;
-    wire [8:0]  load_phase;
-    wire [1:0]  chip_old;
-    wire [1:0]  chip_new;
-    wire [1:0]  advance;
 
     integer fetch_index;
     integer update_index;
@@ -106,7 +99,6 @@ module afc_finger_timing #(
             reg        pending_enable;
             reg        pending_clamp;
             reg [16:0] pending_delay;
-            reg [8:0]  phase;
 
             wire capture;
             wire updated;
@@ -115,7 +107,6 @@ module afc_finger_timing #(
             wire consume;
             wire pending_clk;
             wire position_clk;
-            wire phase_clk;
             wire step_clk;
 
             assign updated = fetched && (fetched_finger == f);
@@ -138,13 +129,6 @@ module afc_finger_timing #(
                 .enable(moves | ~rst_n),
                 .test_enable(scan_en),
                 .gated_clk(position_clk)
-            );
-
-            afc_clock_gate u_phase_gate (
-                .clk(clk),
-                .enable(consume),
-                .test_enable(scan_en),
-                .gated_clk(phase_clk)
             );
 
             afc_clock_gate u_step_gate (
@@ -191,11 +175,6 @@ module afc_finger_timing #(
                 end
             end
 
-            // chip phase of the applied assignment
-            always @(posedge phase_clk) begin
-                phase <= load_phase;
-            end
-
             // Keep the last step until the finger's group. The group clears it
             // whether or not it applies, so an inactive finger drops its steps.
             always @(posedge step_clk) begin
@@ -213,7 +192,6 @@ module afc_finger_timing #(
             assign pending_enable_all[f] = pending_enable;
             assign pending_clamp_all[f] = pending_clamp;
             assign pending_delay_all[17*f +: 17] = pending_delay;
-            assign phase_all[9*f +: 9] = phase;
         end
     endgenerate
 
@@ -237,14 +215,12 @@ module afc_finger_timing #(
         select_pending_enable = 1'b0;
         select_pending_clamp = 1'b0;
         select_pending_delay = 17'd0;
-        select_phase = 9'd0;
         for (update_index = 0; update_index < FINGERS; update_index = update_index + 1) begin
             if (fetched_finger == update_index[3:0]) begin
                 select_armed = armed_all[update_index];
                 select_pending_enable = pending_enable_all[update_index];
                 select_pending_clamp = pending_clamp_all[update_index];
                 select_pending_delay = pending_delay_all[17*update_index +: 17];
-                select_phase = phase_all[9*update_index +: 9];
             end
         end
     end
@@ -289,7 +265,6 @@ module afc_finger_timing #(
     assign frame_near = fetched_frame - 11'd2;
     assign frame_far = fetched_frame - 11'd254;
     assign load_position = {fetched_frame, 9'd0} - {3'd0, select_pending_delay};
-    assign load_phase = load_position[8:0] - 9'd256;
 
     // assignment first, then the clamps
     always @* begin
@@ -310,14 +285,6 @@ module afc_finger_timing #(
         end
     end
 
-    // Count chips from the finger's chip phase, not from multiples of 512. A position
-    // below the phase within its 512 still belongs to the chip before.
-    assign chip_old = fetched_base[10:9] - {1'b0, fetched_base[8:0] < select_phase};
-    assign chip_new = new_position[10:9] - {1'b0, new_position[8:0] < select_phase};
-
-    // chip advance from the old and new chip numbers, 0 on a load
-    assign advance = select_armed ? 2'd0 : (chip_new - chip_old + 2'd1);
-
     // group register, cycle t-1
     afc_clock_gate u_group_gate (
         .clk(clk),
@@ -329,7 +296,6 @@ module afc_finger_timing #(
     always @(posedge group_clk) begin
         group_finger <= fetched_finger;
         group_load <= select_armed;
-        group_advance <= advance;
         group_position <= new_position[16:0];
     end
 

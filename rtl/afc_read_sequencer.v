@@ -7,7 +7,6 @@ module afc_read_sequencer (
     input  wire        group_valid,
     input  wire [3:0]  group_finger,
     input  wire        group_load,
-    input  wire [1:0]  group_advance,
     input  wire [16:0] group_position,
     output wire        read0,
     output wire        read1,
@@ -21,8 +20,7 @@ module afc_read_sequencer (
     output wire [5:0]  align_mu,
     output reg         event_valid,
     output reg  [3:0]  event_finger,
-    output reg         event_load,
-    output reg  [1:0]  event_advance
+    output reg         event_load
 );
 
     reg        read_second;
@@ -33,7 +31,6 @@ module afc_read_sequencer (
     reg [5:0]  base_mu;
     reg [3:0]  base_finger;
     reg        base_load;
-    reg [1:0]  base_advance;
 
     reg        early;
     reg        prompt;
@@ -43,7 +40,6 @@ module afc_read_sequencer (
     reg [5:0]  context_mu;
     reg [3:0]  context_finger;
     reg        context_load;
-    reg [1:0]  context_advance;
 
     wire [10:0] first_sample;
     wire [7:0]  pair;
@@ -87,7 +83,6 @@ module afc_read_sequencer (
         base_mu <= group_position[5:0];
         base_finger <= group_finger;
         base_load <= group_load;
-        base_advance <= group_advance;
     end
 
     // hold the group while its three windows pass the capture registers
@@ -104,7 +99,6 @@ module afc_read_sequencer (
         context_mu <= base_mu;
         context_finger <= base_finger;
         context_load <= base_load;
-        context_advance <= base_advance;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -140,7 +134,6 @@ module afc_read_sequencer (
     always @(posedge clk) begin
         event_finger <= context_finger;
         event_load <= context_load;
-        event_advance <= context_advance;
     end
 
 endmodule

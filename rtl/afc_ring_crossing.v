@@ -10,13 +10,13 @@ module afc_ring_crossing (
     input  wire [5:0]  write_address,
     input  wire [7:0]  write_data,
     output wire        write_busy,
-    output reg  [59:0] mirror,
+    output reg  [75:0] mirror,
     output wire        core_write,
     output wire [5:0]  core_write_address,
     output wire [7:0]  core_write_data,
     input  wire        core_hold,
     input  wire        snapshot_enable,
-    input  wire [59:0] snapshot
+    input  wire [75:0] snapshot
 );
 
     reg        write_request;
@@ -27,7 +27,7 @@ module afc_ring_crossing (
     wire       write_ack_ring;
 
     reg        status_request;
-    reg [59:0] held_status;
+    reg [75:0] held_status;
     reg        status_ack;
     wire       status_request_ring;
     wire       status_ack_core;
@@ -155,7 +155,7 @@ module afc_ring_crossing (
 
     always @(posedge mirror_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
-            mirror <= 60'd0;
+            mirror <= 76'd0;
         end else begin
             mirror <= held_status;
         end

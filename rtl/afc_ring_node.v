@@ -9,7 +9,7 @@ module afc_ring_node (
     output reg  [7:0]  ring_out_data,
     output reg         ring_out_frame,
     input  wire        crossing_busy,
-    input  wire [59:0] mirror,
+    input  wire [75:0] mirror,
     output wire        write_launch,
     output wire [5:0]  write_address,
     output wire [7:0]  write_data
@@ -99,6 +99,7 @@ module afc_ring_node (
     wire [1:0]  status = mirror[47:46];
     wire [7:0]  flags0 = mirror[55:48];
     wire [3:0]  flags1 = mirror[59:56];
+    wire [15:0] time_word = mirror[75:60];
 
     // select the read value
     always @(*) begin
@@ -114,6 +115,8 @@ module afc_ring_node (
             8'h26: read_value = {6'd0, status};
             8'h27: read_value = flags0;
             8'h28: read_value = {4'd0, flags1};
+            8'h29: read_value = time_word[7:0];
+            8'h2a: read_value = time_word[15:8];
             default: read_value = 8'h00;
         endcase
     end

@@ -7,11 +7,13 @@ module afc_top_time_base (
     output reg  interval_close,
     output reg  loop_update,
     output reg  settled,
-    output wire boundary_guard
+    output wire boundary_guard,
+    output wire [15:0] time_word
 );
 
     reg [3:0] phase;
     reg [9:0] window;
+    reg [5:0] period;
     reg       window_later;
     reg       armed;
 
@@ -28,15 +30,22 @@ module afc_top_time_base (
         if (!rst_n) begin
             phase <= 4'd0;
             window <= 10'd0;
+            period <= 6'd0;
         end else begin
             if (window_last) begin
                 phase <= 4'd0;
                 window <= window + 10'd1;
+                if (window == 10'd1023) begin
+                    period <= period + 6'd1;
+                end
             end else begin
                 phase <= phase + 4'd1;
             end
         end
     end
+
+    // report the local time to software as period and window
+    assign time_word = {period, window};
 
     // mark period cycles 9200 to 9215 and 0 to 39
     assign boundary_guard = ((window == 10'd1022) & (phase >= 4'd2)) | (window == 10'd1023) | (window <= 10'd3) | ((window == 10'd4) & (phase <= 4'd3));

@@ -54,7 +54,8 @@ module otaru_afc (
     wire [5:0]  write_address;
     wire [7:0]  write_data;
     wire        write_busy;
-    wire [59:0] mirror;
+    wire [75:0] mirror;
+    wire [15:0] time_word;
     wire        core_write;
     wire [5:0]  core_write_address;
     wire [7:0]  core_write_data;
@@ -289,7 +290,8 @@ module otaru_afc (
         .interval_close(interval_close),
         .loop_update(loop_update),
         .settled(settled),
-        .boundary_guard(boundary_guard)
+        .boundary_guard(boundary_guard),
+        .time_word(time_word)
     );
 
     // configuration ring
@@ -324,7 +326,7 @@ module otaru_afc (
         .core_write_data(core_write_data),
         .core_hold(sender_busy),
         .snapshot_enable(settled),
-        .snapshot({flags1, flags0, restarted, stat_hold, ferr, rot_word, tcxo_word})
+        .snapshot({time_word, flags1, flags0, restarted, stat_hold, ferr, rot_word, tcxo_word})
     );
 
     // core registers and finger configuration

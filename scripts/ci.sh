@@ -46,9 +46,9 @@ refused() {
     done
 }
 
-# sources, bench and lock at both levels
-step "signoff design and bench, top" signoff run signoff/otaru_afc.toml --only lock,design,bench --out "$out/signoff_top"
-step "signoff design and bench, partition" signoff run signoff/afc_stream.toml --only lock,design,bench --out "$out/signoff_stream"
+# sources, bench, mutants and lock at both levels
+step "signoff design and bench, top" signoff run signoff/otaru_afc.toml --only lock,design,bench,mutants --out "$out/signoff_top"
+step "signoff design and bench, partition" signoff run signoff/afc_stream.toml --only lock,design,bench,mutants --out "$out/signoff_stream"
 
 # partition through global placement
 step "flow of the partition through global placement" make place-stream
@@ -56,7 +56,6 @@ placed=build/afc_stream/place.odb
 
 # constraints of every level before routing
 step "signoff early, partition on its placed database" signoff run signoff/afc_stream.toml --early "$placed" --out "$out/early_stream"
-step "views of the placed partition" make abstract-stream
 step "synthesis of the top" make synth-top
 step "signoff early, top on its synthesized netlist" signoff run signoff/otaru_afc.toml --early build/otaru_afc/synth.v --out "$out/early_top"
 

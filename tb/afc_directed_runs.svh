@@ -251,6 +251,33 @@ endtask
 
 // Ring helpers
 
+// The mirror trails the core by a snapshot, so TIME may lag the bench's count
+// by a few windows, and the two bytes are read in separate frames.
+task automatic directed_check_time;
+  reg [7:0] first_window;
+  reg [7:0] second_window;
+  reg [7:0] period_byte;
+  integer first_cycle;
+  integer second_cycle;
+  integer expected_windows;
+  integer lag;
+  ring_read(4'd0, 8'h29, first_window);
+  first_cycle = directed_cycle;
+  directed_wait_cycle(first_cycle + 900);
+  ring_read(4'd0, 8'h29, second_window);
+  second_cycle = directed_cycle;
+  ring_read(4'd0, 8'h2A, period_byte);
+  expected_windows = (second_cycle / 9) % 256;
+  lag = (expected_windows - second_window + 256) % 256;
+  if (lag > 12)
+    directed_error($sformatf("TIME0 reads 0x%02h in cycle %0d, %0d windows behind window %0d", second_window, second_cycle, lag, second_cycle / 9));
+  lag = ((second_window - first_window + 256) % 256) - (second_cycle - first_cycle) / 9;
+  if (lag > 12 || lag < -12)
+    directed_error($sformatf("TIME0 moved from 0x%02h to 0x%02h over %0d cycles", first_window, second_window, second_cycle - first_cycle));
+  if (period_byte[7:2] !== 6'((second_cycle / 9216) % 64) && period_byte[7:2] !== 6'(((second_cycle - 200) / 9216) % 64))
+    directed_error($sformatf("TIME1 reads 0x%02h in cycle %0d, symbol period %0d", period_byte, second_cycle, second_cycle / 9216));
+endtask
+
 task automatic directed_read_expect(input [7:0] address, input [7:0] expected, input string name);
   reg [7:0] value;
   ring_read(4'd0, address, value);
@@ -620,12 +647,15 @@ task automatic run_registers;
   ring_write(4'd0, 8'h16, 8'h8F);
   // read back to back, since reads never use the crossing
   for (address = 2; address < 256; address = address + 1)
-    if (address < 8'h20 || address > 8'h28) begin
+    if (address < 8'h20 || address > 8'h2A) begin
       ring_frame(3, 8'h00, address[7:0], 8'h00, out0, out1, out2);
       ring_check_header(4'd0, 8'h00, address[7:0], out0, out1);
       directed_expect(out2, 8'h00, $sformatf("read of write-only or unused address 0x%02h", address));
     end
   repeat (8) @(negedge ring_clk);
+
+  $display("registers: TIME follows the local time base");
+  directed_check_time();
 
   $display("registers: HOLD after the first frequency interval, not clearable");
   directed_wait_cycle(9312 + 4);
@@ -889,7 +919,47 @@ task automatic run_ring_reset;
   $display("ring_reset: done at cycle %0d, %0d errors", directed_cycle, errors);
 endtask
 
+// Assert the core reset a number of core cycles after the ring edge that
+// samples byte 2 of a W1C of RESTARTED, so that the write's request is on
+// its way through the core synchronizer when the reset arrives. Whether the
+// write landed before the reset or not, the request is still raised then,
+// because the ring drops it only after two ring edges have seen the core's
+// acknowledge. It must therefore land after the reset and clear RESTARTED.
+reg directed_reset_sent;
+
+task automatic directed_write_across_reset(input integer core_cycles);
+  reg [7:0] out0;
+  reg [7:0] out1;
+  reg [7:0] out2;
+
+  // start from RESTARTED set in the core and in the mirror
+  directed_core_reset_assert;
+  repeat (2) @(negedge ring_clk);
+  directed_core_reset_release;
+  directed_poll(8'h26, 8'h00, 8'h02, "STATUS after a core reset");
+
+  // send the W1C and reset the core during its crossing
+  directed_reset_sent = 1'b0;
+  @(posedge ring_clk);
+  fork
+    begin
+      repeat (3) @(posedge ring_clk);
+      repeat (core_cycles) @(posedge core_clk);
+      directed_core_reset_assert;
+      directed_reset_sent = 1'b1;
+    end
+  join_none
+  ring_frame(3, 8'h01, 8'h26, 8'h02, out0, out1, out2);
+  ring_check_header(4'd0, 8'h01, 8'h26, out0, out1);
+  wait (directed_reset_sent);
+  repeat (4) @(negedge ring_clk);
+  directed_core_reset_release;
+  directed_poll(8'h26, 8'h02, 8'h00,
+                $sformatf("STATUS after a W1C with the core reset %0d core cycles after byte 2", core_cycles));
+endtask
+
 task automatic run_core_reset;
+  integer delay;
   integer stream;
   integer window;
   integer cycle;
@@ -905,6 +975,13 @@ task automatic run_core_reset;
   $display("core_reset: reset both domains, beats in phase 0 of every window");
   directed_start(0);
   directed_poll(8'h21, 8'h00, 8'h20, "TCXO1");
+
+  $display("core_reset: core reset while a W1C of RESTARTED crosses, 0 to 7 core cycles after byte 2");
+  for (delay = 0; delay <= 7; delay = delay + 1) begin
+    $display("  core reset %0d core cycles after byte 2", delay);
+    directed_write_across_reset(delay);
+  end
+  directed_read_expect(8'h01, 8'h00, "RING_FLAGS after the writes across the core reset");
 
   $display("core_reset: configure gains, floor, staging and two fingers");
   ring_write(4'd0, 8'h04, 8'h00);
