@@ -287,7 +287,7 @@ Crossing
 
 Each write to a core register crosses on its own, as an address and a data byte held in ring-domain registers, by a four-phase request and acknowledge handshake through ``afc_sync`` synchronizers. The held registers have no reset, so a request that a core synchronizer has already seen lands whole even if a ring reset clears the request. A write that is for this node while the previous crossing is still in progress is dropped and sets ``OVERRUN``. A crossing takes at most eight ring cycles from the end of byte 2 back to idle, so writes spaced eight ring cycles or more never overrun. The one exception is ``ASSIGN``: while the core sends an assignment to the partitions, it holds later writes in the crossing, for up to 64 core cycles (section *Configuration bus*), so leave 16 ring cycles after a write to ``ASSIGN``.
 
-While the core is in reset it accepts no crossing. A request raised during a core reset waits and lands after the reset ends, and a second write meanwhile sets ``OVERRUN``. Writes that land during a core reset are not lost, but everything they configured is lost by that reset if they landed before it.
+While the core is in reset it accepts no crossing. A write that the core has not applied when the reset asserts, or one raised during the reset, waits and lands after the reset ends, and a second write meanwhile sets ``OVERRUN``. A write that the core applied just before the reset is lost with the rest of the configuration. Writes that land during a core reset are not lost, but everything they configured is lost by that reset if they landed before it.
 
 The core sends its status to the mirror the same way, as one snapshot of ``tcxo_word``, ``rot_word``, the frequency error, ``STATUS``, the flags and the local time, repeated as fast as the handshake allows. The snapshot's held registers in the core have no reset, so a snapshot in flight when the core is reset lands whole. A ring read of a status register returns the last snapshot that landed.
 

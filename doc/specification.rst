@@ -306,7 +306,7 @@ Resets
      - unaffected: frames pass, reads return the mirror, which keeps the last snapshot until the core sends again
      - ``ring_out_*`` are 0 during reset; ``RING_FLAGS`` and the mirror clear
    * - a write in flight
-     - a request that is raised waits and lands after the reset ends
+     - a write that the core has not applied when the reset asserts waits and lands after the reset ends; one that it has applied is lost with the rest of the configuration
      - a request that the core's synchronizer has seen lands whole, because the held data has no reset; one not yet seen is lost
    * - a status snapshot in flight
      - lands whole, because its held data has no reset

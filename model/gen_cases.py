@@ -509,9 +509,11 @@ def require(condition, message):
 
 # Two cells on every carrier, as in softer handover between two sectors of
 # one site, with their own scrambling codes and a common frame timing. The
-# paths alternate between the cells, and so do the fingers, which take path
-# finger % 5. Every chip-0 x value has bit 15 set, and every finger's code
-# wraps early in the run.
+# paths alternate between the cells, and finger f takes path f % 5 with its
+# cell, so that neighbouring fingers mostly hold different chip-0 x values.
+# Every code's chip-0 x value has bit 15 set, and the frame timing makes every
+# finger's code wrap early in the run. Among such codes, these four let the
+# loops of the weaker paths come in as far as the checks below require.
 WORKLOAD_CELLS = [[(146 * 16, 38109), (14 * 16, 38109)], [(23 * 16, 38019), (200 * 16, 38019)]]
 WORKLOAD_PATH_CELLS = [0, 1, 0, 1, 0]
 

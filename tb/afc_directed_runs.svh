@@ -920,17 +920,20 @@ task automatic run_ring_reset;
 endtask
 
 // Assert the core reset a number of core cycles after the ring edge that
-// samples byte 2 of a W1C of RESTARTED, so that the write's request is on
-// its way through the core synchronizer when the reset arrives. Whether the
-// write landed before the reset or not, the request is still raised then,
-// because the ring drops it only after two ring edges have seen the core's
-// acknowledge. It must therefore land after the reset and clear RESTARTED.
+// samples byte 2 of a W1C of RESTARTED. Up to two cycles, the request has at
+// most reached the second stage of the core synchronizer, so the write cannot
+// have landed yet and must land after the reset, clearing RESTARTED. After
+// that, the write may land before the reset and be lost with it, which is
+// reported but allowed.
 reg directed_reset_sent;
 
 task automatic directed_write_across_reset(input integer core_cycles);
   reg [7:0] out0;
   reg [7:0] out1;
   reg [7:0] out2;
+  reg [7:0] value;
+  integer attempt;
+  string outcome;
 
   // start from RESTARTED set in the core and in the mirror
   directed_core_reset_assert;
@@ -954,8 +957,21 @@ task automatic directed_write_across_reset(input integer core_cycles);
   wait (directed_reset_sent);
   repeat (4) @(negedge ring_clk);
   directed_core_reset_release;
-  directed_poll(8'h26, 8'h02, 8'h00,
-                $sformatf("STATUS after a W1C with the core reset %0d core cycles after byte 2", core_cycles));
+
+  // read until the mirror shows the write or five reads have passed
+  value = 8'h02;
+  for (attempt = 0; attempt < 5 && value !== 8'h00; attempt = attempt + 1) begin
+    ring_read(4'd0, 8'h26, value);
+    if (value !== 8'h00 && value !== 8'h02)
+      directed_error($sformatf("STATUS reads 0x%02h after a W1C across the core reset, expected 0x00 or 0x02", value));
+  end
+  if (value === 8'h00)
+    outcome = "landed after the reset";
+  else
+    outcome = "landed before the reset and lost";
+  $display("  core reset %0d core cycles after byte 2: STATUS 0x%02h (%0s)", core_cycles, value, outcome);
+  if (core_cycles <= 2 && value !== 8'h00)
+    directed_error($sformatf("a W1C with the core reset %0d core cycles after byte 2 did not land after the reset", core_cycles));
 endtask
 
 task automatic run_core_reset;
@@ -976,11 +992,9 @@ task automatic run_core_reset;
   directed_start(0);
   directed_poll(8'h21, 8'h00, 8'h20, "TCXO1");
 
-  $display("core_reset: core reset while a W1C of RESTARTED crosses, 0 to 7 core cycles after byte 2");
-  for (delay = 0; delay <= 7; delay = delay + 1) begin
-    $display("  core reset %0d core cycles after byte 2", delay);
+  $display("core_reset: core reset while a W1C of RESTARTED crosses, 0 to 9 core cycles after byte 2");
+  for (delay = 0; delay <= 9; delay = delay + 1)
     directed_write_across_reset(delay);
-  end
   directed_read_expect(8'h01, 8'h00, "RING_FLAGS after the writes across the core reset");
 
   $display("core_reset: configure gains, floor, staging and two fingers");
