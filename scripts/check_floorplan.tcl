@@ -14,9 +14,32 @@ read_db $path
 set block [ord::get_db_block]
 set failures 0
 
+# read the open items that the project lists for this check
+set listed {}
+if {[file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    foreach line [split [read $pending] "\n"] {
+        if {[regexp {^(floorplan_\S+)\s} $line -> key]} {
+            lappend listed $key
+        }
+    }
+    close $pending
+}
+set seen_open {}
+
+# A miss listed in signoff/pending is reported as open and does not fail the
+# check, but a listed item that passes does, so that its row gets removed.
 proc result {what ok text} {
-    if {$ok} {
+    set key "floorplan_[string map {{ } _} $what]"
+    set is_listed [expr {[lsearch -exact $::listed $key] >= 0}]
+    if {$ok && !$is_listed} {
         puts "floorplan: ok   $what: $text"
+    } elseif {$ok} {
+        puts "floorplan: FAIL $what: $text, but signoff/pending still lists $key"
+        incr ::failures
+    } elseif {$is_listed} {
+        puts "floorplan: OPEN $what: $text (listed in signoff/pending as $key)"
+        lappend ::seen_open $key
     } else {
         puts "floorplan: FAIL $what: $text"
         incr ::failures
@@ -205,4 +228,8 @@ if {$failures} {
     puts "floorplan: FAIL $failures checks failed on $path"
     exit 1
 }
-puts "floorplan: PASS $path"
+if {[llength $seen_open]} {
+    puts "floorplan: OPEN $path, listed misses: [join $seen_open {, }]"
+} else {
+    puts "floorplan: PASS $path"
+}
