@@ -28,11 +28,13 @@ kit_lefs := $(kit)/lef/sg13g2_tech.lef $(kit)/lef/sg13g2_stdcell.lef $(kit)/lef/
 repair_settings := CORNERS='slow fast' SETUP_MARGIN=0.05 HOLD_MARGIN=0.1
 stream_layers := ROUTING_LAYERS=Metal1-Metal5
 top_layers := ROUTING_LAYERS=Metal1-TopMetal1
-# Keep Metal1 for pin access, and leave Metal2 and Metal3 room for the detailed router.
+# Keep Metal1 for pin access, and leave Metal2 and Metal3 room for the detailed router. The top's east
+# column is narrow and carries its wires north and south, so the top keeps more of Metal2, which runs
+# upright: with 0.65 its global route overflowed by 14 across the column.
 stream_adjustments := LAYER_ADJUSTMENTS='Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15'
-top_adjustments := LAYER_ADJUSTMENTS='Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15'
+top_adjustments := LAYER_ADJUSTMENTS='Metal1 0.8 Metal2 0.4 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15'
 
-.PHONY: all place gds signoff checks stream top
+.PHONY: all place gds signoff checks checks-cases stream top
 .PHONY: synth-stream floorplan-stream scan-stream pdn-stream place-stream stitch-stream cts-stream route-stream
 .PHONY: finish-stream abstract-stream
 .PHONY: synth-top floorplan-top scan-top pdn-top place-top stitch-top cts-top route-top finish-top
@@ -171,14 +173,32 @@ finish-top: route-top
 
 # Sign-off, both levels from RTL to GDS, the partition first
 
+# Run every level and every own check even when one fails, then report the failure.
 signoff: gds
-	signoff run signoff/$(stream).toml --out build/signoff/$(stream)
-	signoff run signoff/$(top).toml --out build/signoff/$(top)
-	$(MAKE) checks
+	status=0; \
+	signoff run signoff/$(stream).toml --out build/signoff/$(stream) || status=1; \
+	signoff run signoff/$(top).toml --out build/signoff/$(top) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # Further checks
 
 checks:
+	status=0; \
+	scripts/four_state_sim || status=1; \
+	scripts/latency_probe || status=1; \
+	scripts/flat_timing_run || status=1; \
+	scripts/scan_shift_sim --level afc_stream --source build/afc_stream/final.v || status=1; \
+	scripts/scan_shift_sim --level otaru_afc --source build/otaru_afc/final.v --partition-source build/afc_stream/final.v || status=1; \
+	exit $$status
+
+# each own check refuses its bad case
+checks-cases:
+	scripts/four_state_sim --expect-fail four_state_lost_reset
+	scripts/latency_probe --expect-fail latency_tight_limits
+	scripts/latency_probe --expect-fail latency_extra_stage
+	scripts/flat_timing_run --expect-fail flat_timing_tight_clock
+	scripts/scan_shift_sim --level afc_stream --expect-fail scan_broken_chain
 
 # Checks and generated test cases
 

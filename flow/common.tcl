@@ -31,29 +31,45 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
+# Write a run-time copy of the SRAM's Liberty with its output load limit in pF
+# The kit gives A_DOUT a max_capacitance of 6.4e-14, in farads, which stops repair_design (RSZ-0169).
+proc sram_liberty {name} {
+    global kit sram sram_corner build_dir
+    set stream [open $kit/lib/${sram}_$sram_corner($name).lib]
+    set text [read $stream]
+    close $stream
+    if {[regsub -all {max_capacitance\s*:\s*"6.4e-14"} $text {max_capacitance : 0.064} text] == 0} {
+        fail "the SRAM's Liberty no longer holds the limit that the flow corrects"
+    }
+    set path $build_dir/${sram}_$name.lib
+    set stream [open $path w]
+    puts -nonewline $stream $text
+    close $stream
+    return $path
+}
+
 # Load the technology, cells and macros
 read_lef $kit/lef/sg13g2_tech.lef
 read_lef $kit/lef/sg13g2_stdcell.lef
 read_lef $kit/lef/$sram.lef
-read_liberty $kit/lib/sg13g2_stdcell_$cell_corner($corner).lib
-
-# Read the SRAM's Liberty from a run-time copy with its output load limit in pF
-# The kit gives A_DOUT a max_capacitance of 6.4e-14, in farads, which stops repair_design (RSZ-0169).
-set stream [open $kit/lib/${sram}_$sram_corner($corner).lib]
-set text [read $stream]
-close $stream
-if {[regsub -all {max_capacitance\s*:\s*"6.4e-14"} $text {max_capacitance : 0.064} text] == 0} {
-    fail "the SRAM's Liberty no longer holds the limit that the flow corrects"
-}
-set stream [open $build_dir/${sram}_$corner.lib w]
-puts -nonewline $stream $text
-close $stream
-read_liberty $build_dir/${sram}_$corner.lib
-
-# Load the partition's views at the top
 if {$level ne $partition} {
     read_lef $::env(PARTITION_DIR)/$partition.lef
-    read_liberty $::env(PARTITION_DIR)/${partition}_$corner.lib
+}
+
+# Load one corner, or the corners that CORNERS names for repair at several corners
+set corners [list $corner]
+set corner_option {}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+    define_corners {*}$corners
+}
+foreach name $corners {
+    if {[info exists ::env(CORNERS)]} { set corner_option [list -corner $name] }
+    read_liberty {*}$corner_option $kit/lib/sg13g2_stdcell_$cell_corner($name).lib
+    read_liberty {*}$corner_option [sram_liberty $name]
+    if {$level ne $partition} {
+        read_liberty {*}$corner_option $::env(PARTITION_DIR)/${partition}_$name.lib
+    }
 }
 
 # Load the previous stage's database

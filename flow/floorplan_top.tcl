@@ -59,6 +59,26 @@ foreach name $streams index {0 1 2 3} {
 set halo 2.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# Keep the top's logic out of the channels and the margins beside the partitions
+# The placer otherwise fills the channels' east ends with logic of the east column, whose wires then
+# overflow the 20 um channels between partitions that block every routing layer. The blockages are
+# soft, so that port buffers and the diodes beside the partitions' pins can still be legalized there.
+set partitions_east [expr {$stream_x + $partition_width}]
+set soft_blockages [list \
+    [list 0 0 $stream_x $die_height] \
+    [list $stream_x [expr {$stream_y(0) + $partition_height}] $partitions_east $die_height] \
+    [list $stream_x 0 $partitions_east $stream_y(3)]]
+foreach index {0 1 2} {
+    lappend soft_blockages [list $stream_x [expr {$stream_y([expr {$index + 1}]) + $partition_height}] \
+        $partitions_east $stream_y($index)]
+}
+foreach box $soft_blockages {
+    lassign $box x_min y_min x_max y_max
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x_min] [ord::microns_to_dbu $y_min] \
+        [ord::microns_to_dbu $x_max] [ord::microns_to_dbu $y_max]]
+    $blockage setSoft
+}
+
 # Place each stream's samples on the west edge, level with the partition's own pins
 set listed {}
 foreach index {0 1 2 3} {
@@ -87,7 +107,9 @@ place_pin_line $north north $column_center 4.8
 set south [concat \
     [bus scan_in 9] [bus scan_out 9] scan_en test_mode \
     ring_rst_n ring_clk ring_in_frame [bus ring_in_data 8] ring_out_frame [bus ring_out_data 8]]
-place_pin_line $south south $column_center 4.8
+# The line is wider than the column, so it is moved west until it ends at the column's east edge.
+set south_center [expr {min($column_center, $column_east - ([llength $south] - 1) * 4.8 / 2.0)}]
+place_pin_line $south south $south_center 4.8
 check_pin_lists [concat $listed $north $south]
 
 # Report the outline and the partitions

@@ -55,7 +55,9 @@ rm -f "$stamp"
 echo "stage $level $stage: running, log $log"
 start=$(date +%s)
 status=0
-env LEVEL="$level" BUILD_DIR="$build_dir" THREADS="$threads" TMPDIR=/tmp $settings \
+# A setting may hold spaces in quotes, as in CORNERS='slow fast'.
+eval "setting_words=($settings)"
+env LEVEL="$level" BUILD_DIR="$build_dir" THREADS="$threads" TMPDIR=/tmp "${setting_words[@]}" \
     bash -c "$command" >"$log" 2>&1 || status=$?
 elapsed=$(( $(date +%s) - start ))
 if (( status != 0 )); then

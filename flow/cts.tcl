@@ -1,0 +1,64 @@
+# Clock tree and repair at both corners
+
+source flow/common.tcl
+source flow/corners.tcl
+
+load_stage stitch
+set check_report $build_dir/cts_checks.rpt
+file delete $check_report
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+read_constraints $::env(SDC)
+set_parasitics_and_derates
+set parasitics_source -placement
+
+# Build the tree
+# The kit's fanout limit of 8 binds the clock nets too, so sink clusters hold 8 flops at most. The tree
+# builder puts the clock gates on the macros' tree, whose clusters it otherwise lets span 1.5 mm, which
+# left 1.3 ns of skew, so their clusters are held to the registers' size. The tree gets no non-default
+# rule, since repair_timing after such a tree stops with ODB-0445. At the top the partitions' clock pins
+# are sinks whose insertion delay their Liberty views give.
+clock_tree_synthesis \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 50 \
+    -macro_clustering_size 8 \
+    -macro_clustering_max_diameter 50 \
+    -distance_between_buffers 100 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -root_buf sg13g2_buf_16 \
+    -repair_clock_nets \
+    -apply_ndr none
+global_connect
+detailed_placement
+
+# Read the SDC again with the tree built
+# Repair runs in functional mode, as sign-off's first mode. The scan flops check SCD whatever scan_en
+# holds, so the shift paths get hold repair too.
+read_constraints_after_tree
+estimate_parasitics -placement
+report_to $build_dir/cts_tree.rpt {
+    report_clock_skew
+    report_clock_latency
+    report_wns
+    report_tns
+    report_worst_slack -min
+}
+write_summary $build_dir/cts_before_repair.rpt
+
+# Repair slew and load, then setup and hold at both corners
+repair_design
+repair_setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -verbose
+global_connect
+detailed_placement
+optimize_mirroring
+set problems {}
+if {[catch {check_placement -verbose} message]} { lappend problems $message }
+record_check "placement legal" $problems
+
+# Report both corners
+estimate_parasitics -placement
+report_corners $build_dir/cts_timing.rpt
+write_summary $build_dir/cts.rpt
+
+write_db $build_dir/cts.odb

@@ -1,0 +1,133 @@
+# Global and detailed routing
+
+source flow/common.tcl
+source flow/corners.tcl
+
+load_stage cts
+set check_report $build_dir/route_checks.rpt
+file delete $check_report
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+read_constraints_after_tree
+set_parasitics_and_derates
+set block [ord::get_db_block]
+
+# Guard the partitions' pins with antenna diodes
+# The partition's abstract carries no antenna values, so a long net across its edge can break the rule
+# in the layout while check_antennas passes. Every partition input gets a diode beside its pin, and every
+# gate that a partition drives gets one beside its cell.
+if {$level ne $partition} {
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set guarded {}
+    proc add_diode {net x y} {
+        global block diode guarded
+        set name "antenna_[llength $guarded]"
+        set inst [odb::dbInst_create $block $diode $name]
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        lappend guarded $name
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $partition} continue
+        set box [$inst getBBox]
+        set west [ord::dbu_to_microns [$box xMin]]
+        set east [ord::dbu_to_microns [$box xMax]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            set x [ord::dbu_to_microns [$pin xCenter]]
+            set y [ord::dbu_to_microns [$pin yCenter]]
+            set outside [expr {$x - $west < $east - $x ? $west - 4.0 : $east + 2.5}]
+            if {[$iterm isInputSignal]} {
+                add_diode $net $outside $y
+                continue
+            }
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set gate [$load getInst]
+                if {[[$gate getMaster] isBlock]} continue
+                set location [$gate getLocation]
+                add_diode $net [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]
+            }
+        }
+    }
+    puts "route: [llength $guarded] antenna diodes beside the partitions"
+    global_connect
+    detailed_placement
+    set problems {}
+    if {[catch {check_placement -verbose} message]} { lappend problems $message }
+    record_check "placement legal with the partitions' diodes" $problems
+}
+
+# Set the routing resources
+# Leaving more of Metal2 and Metal3 free speeds up detailed routing, which works hardest there.
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally and stop on any overflow
+report_to $build_dir/route_global_log.rpt {
+    global_route -allow_congestion -congestion_iterations 50 \
+        -congestion_report_file $build_dir/route_congestion.rpt -verbose
+}
+set stream [open $build_dir/route_global_log.rpt]
+set text [read $stream]
+close $stream
+set overflow -1
+foreach line [split $text \n] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} { set overflow $total }
+}
+if {$overflow < 0} { fail "the global router printed no congestion total, see route_global_log.rpt" }
+puts "route: global route overflow $overflow"
+if {$overflow > 0} {
+    write_db $build_dir/route_overflow.odb
+    fail "global route overflows by $overflow, see route_congestion.rpt and route_overflow.odb"
+}
+
+# Repair at global route, then route again where cells moved
+# Setup repair here sizes and swaps but does not buffer. Buffering strings rebuffer chains on side paths,
+# and removing them while the router follows the database crashes it (Signal 11 in GlobalRouter::removeNet).
+estimate_parasitics -global_routing
+write_summary $build_dir/route_global_before_repair.rpt [list overflow $overflow]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners $build_dir/route_global_timing.rpt
+write_summary $build_dir/route_global.rpt [list overflow $overflow]
+
+# Repair antennas on the global routes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+set problems {}
+if {[catch {check_placement -verbose} message]} { lappend problems $message }
+record_check "placement legal after antenna repair" $problems
+
+# Route in detail
+set route_options [list -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_options
+
+# Repair what antenna violations the detailed routes left, once
+if {[check_antennas]} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    global_connect
+    detailed_route {*}$route_options
+}
+report_to $build_dir/route_antennas.rpt { check_antennas -verbose -report_violating_nets }
+set antenna_nets [check_antennas]
+
+# Count the router's violations
+set violations 0
+if {[file exists $build_dir/route_drc.rpt]} {
+    set stream [open $build_dir/route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+}
+puts "route: $violations violations after detailed routing, $antenna_nets nets with antenna violations"
+
+write_db $build_dir/route.odb
+write_summary $build_dir/route.rpt [list overflow $overflow drc_violations $violations antenna_nets $antenna_nets]

@@ -1,17 +1,19 @@
 # Physical design flow
 
-The flow takes the partition `afc_stream` and then the top `otaru_afc` from RTL to a placed database on IHP SG13G2, with Yosys for synthesis and OpenROAD for the rest. Each stage is one script that reads the previous stage's output and writes its own database under `build/<level>/`. The root `Makefile` runs the stages in order, the partition first, because the top reads the partition's abstract.
+The flow takes the partition `afc_stream` and then the top `otaru_afc` from RTL to a routed layout on IHP SG13G2, with Yosys for synthesis, OpenROAD for placement and routing, and KLayout for the GDS. Each stage is one script that reads the previous stage's output and writes its own database under `build/<level>/`. The root `Makefile` runs the stages in order, the partition first, because the top reads the partition's abstract.
 
 ## Running
 
 ```
+make gds                # both levels, to final.gds
 make place              # both levels, up to placement
-make place-stream       # the partition only
-make abstract-stream    # the partition's LEF and Liberty views
-make place-top          # the top, after the partition's views
+make finish-stream      # the partition, to its GDS
+make abstract-stream    # the partition's LEF and Liberty views, from its routed database
+make finish-top         # the top, after the partition's views
+make signoff            # both levels to GDS, then sign-off of each and the further checks
 ```
 
-Every target runs the stages it needs. A stage runs again only when the hash of its inputs differs from the one in its stamp (`build/<level>/<stage>.stamp`): its script, the shared set-up, the previous stage's output, the constraints, the kit's views and its settings. File dates play no part, because the build folder outlives the checkout. A stage that fails leaves no stamp and stops `make` with the stage's own `FAIL:` line. Each stage writes its log to `build/<level>/<stage>.log`.
+Every target runs the stages it needs. `make route-stream` and `make route-top` stop after detailed routing. A stage runs again only when the hash of its inputs differs from the one in its stamp (`build/<level>/<stage>.stamp`): its script, the shared set-up, the previous stage's output, the constraints, the kit's views and its settings. File dates play no part, because the build folder outlives the checkout. A stage that fails leaves no stamp and stops `make` with the stage's own `FAIL:` line. Each stage writes its log to `build/<level>/<stage>.log`.
 
 Every OpenROAD run uses `THREADS` threads, 4 by default, so that repeated runs give the same database. You can set `THREADS` on the command line, and the stages then run again. Keep at most two runs side by side on a shared machine.
 
@@ -24,9 +26,29 @@ Every OpenROAD run uses `THREADS` threads, 4 by default, so that repeated runs g
 | scan | `scan.tcl` | `scan.odb` | replaces every flop by its scan twin and stitches the chains between the scan ports in netlist order |
 | pdn | `pdn_stream.tcl`, `pdn_top.tcl` | `pdn.odb` | builds the power grid and checks every supply pin and both nets |
 | place | `place.tcl` | `place.odb`, `place.png` | checks constraints, macros and supplies, places, repairs and legalizes, and reports timing and area at the slow corner |
-| abstract | `abstract.tcl` | `afc_stream.lef`, `afc_stream_<corner>.lib` | writes the partition's abstract and one timing view for each corner, each corner in a session of its own, from the placed database and without the SDC's port drivers and derates, which the top applies itself |
+| stitch | `stitch.tcl` | `stitch.odb`, `scan_chains.rpt` | stitches the chains again by location, removes the old chains' buffers, repairs the new scan nets and traces every chain |
+| cts | `cts.tcl` | `cts.odb` | builds the clock tree, reads the SDC again with the tree built, and repairs setup and hold at the slow and fast corners |
+| route | `route.tcl` | `route.odb` | guards the partitions' pins with diodes (top), routes globally and stops on overflow, repairs timing and antennas, and routes in detail |
+| finish | `finish.tcl`, `stream.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final.gds`, `final.png` | places fill, writes the final views, extracts the wires and reports both corners, and streams the GDS |
+| abstract | `abstract.tcl` | `afc_stream.lef`, `afc_stream_<corner>.lib` | writes the partition's abstract and one timing view for each corner, each corner in a session of its own, from the routed database and its extracted wires, without the SDC's port drivers and derates, which the top applies itself |
 
-`common.tcl` is sourced by every OpenROAD stage. It reads the kit, the SRAM and, at the top, the partition's views, and holds the checks and helpers that several stages share.
+`common.tcl` is sourced by every OpenROAD stage. It reads the kit, the SRAM and, at the top, the partition's views, and holds the checks and helpers that several stages share. With `CORNERS` set it loads each named corner, as the stages after placement do with `slow fast`. `corners.tcl` holds what those stages share: reading the SDC again once the tree is built, setup repair, and the reports at both corners.
+
+## Scan chains
+
+The scan stage stitches the chains in netlist order, so that placement sees them. The stitch stage then orders them by location. In the partition, whose scan ports all lie on the east edge, chain k takes one of eight bands of equal count, runs west along the upper half of its band and comes back east along the lower half, so that its first and last flops lie near the pins. At the top, chain k runs from `scan_in[k]` on the south edge north through a strip of the east column to `u_stream0/scan_in[k]`, and chain 8 holds the `ring_clk` flops. Within each 20 um slice of its path a chain takes the nearest flop next. No chain mixes clocks, and none ends on a synchronizer's first stage.
+
+`scan_chains.rpt` gives each chain as `chain INDEX LENGTH FIRST LAST`, then every flop as `flop CHAIN POSITION NAME` in shift order from the scan input. At the top a line `partition CHAIN POSITION INSTANCE LENGTH` stands for chain k of a partition, whose own report lists its flops.
+
+## Clock tree and routing
+
+The top's floorplan puts soft placement blockages over the channels between the partitions and the margins beside them, so that the top's logic stays in the east column. Without them the placer filled the channels' east ends, and the global route overflowed there. Port buffers and the partitions' diodes can still be legalized under the blockages.
+
+The tree is built with sink clusters of at most 8, because the kit's fanout limit of 8 also binds the clock nets. The tree builder puts the clock gates on the macros' tree, and it clusters those as the registers. At the top the partitions' clock pins are sinks, balanced by the insertion delay that the partition's Liberty views give. Setup and hold are repaired at both corners after the tree, with 0.05 ns of setup and 0.1 ns of hold margin, and again at global route.
+
+Global routing leaves part of each layer free (`LAYER_ADJUSTMENTS` in the `Makefile`): 0.8 on Metal1, which serves pin access, 0.65 on Metal2 (0.4 at the top, whose narrow east column carries its wires north and south on Metal2 and Metal4), 0.5 on Metal3 and 0.15 above. A global route that overflows stops the stage before detailed routing and leaves `route_overflow.odb` and `route_congestion.rpt`. The partition routes signals on Metal1 to Metal5 and the top on Metal1 to TopMetal1. At the top an `sg13g2_antennanp` diode is placed beside every partition input and beside every gate that a partition drives, because the partition's abstract carries no antenna values.
+
+The finish stage fills the rows with `sg13g2_fill_*` cells only, since the kit's decap cells break rule M1.b, and writes the database and the DEF before extraction, which drops the router's patches. `stream.py` streams the DEF with the kit's technology, layer map and cell layouts (the SRAM's and, at the top, the partition's `final.gds` too). It gives KLayout every LEF by its absolute path, because the kit's `.lyt` looks for them beside the DEF, and fails if a signal via of the DEF or a port's label is missing from the stream.
 
 ## Checks that stop the placement
 
@@ -46,8 +68,16 @@ The place stage writes `place_checks.rpt` and exits non-zero if any of these fai
 | `place_timing.rpt` | slack summary, slew, capacitance and fanout violators, the worst setup and hold paths |
 | `place_area.rpt` | design area and utilization as OpenROAD reports them |
 | `place.png` | the placed cells and macros |
+| `cts.rpt`, `route_global.rpt`, `route.rpt`, `finish.rpt` | setup and hold slack (worst and total) at the slow and fast corners, cells, areas and utilization, and the stage's own figures: overflow, the router's violations, nets with antenna violations, wire length |
+| `cts_timing.rpt`, `route_global_timing.rpt`, `finish_timing.rpt` | the worst paths at each corner, the electrical violators, skew and latency |
+| `cts_tree.rpt` | skew and latency right after the tree, before repair |
+| `route_global_log.rpt`, `route_congestion.rpt` | the global router's resources and overflow by layer, and the places of any overflow |
+| `route_drc.rpt`, `route_antennas.rpt` | the detailed router's violations and the antenna check |
+| `final.png` | the cells and the signal wires of each layer |
 
-Timing is reported at the slow corner (1.08 V, 125 C) with 5% derates on cells and nets, 0.2 ns setup uncertainty and 50 ps hold uncertainty, with the clock still ideal. `scan_en` and `test_mode` are free while the cells are placed and repaired, so that the scan enable gets a buffer tree, and held at 0 again for the report.
+Utilization counts the standard cells without fill or decap, and the macros, over the core.
+
+Placement reports timing at the slow corner (1.08 V, 125 C) with 5% derates on cells and nets, 0.2 ns setup uncertainty and 50 ps hold uncertainty, with the clock still ideal. The later stages report the slow and the fast corner (1.32 V, -40 C for the cells, -55 C for the SRAM) in functional mode, with the clock propagated. The finish stage times the wires extracted with the kit's rules. `scan_en` and `test_mode` are free while the cells are placed and repaired, so that the scan enable gets a buffer tree, and held at 0 again for the report.
 
 ## Kit corrections
 
