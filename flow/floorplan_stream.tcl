@@ -11,16 +11,15 @@ repair_ties
 remove_buffers
 
 # Size the outline
-# The height holds both banks and the central band (430 - 2 x 118.78 = 192 um) and is a whole number of rows.
-# The rows stop one row inside the die (the floorplan keeps the core on the row grid), so that the rails
-# and the straps on them stay inside it.
-# The width gives the synthesized cells, grown by scan (15 um2 per flop, 49 to 64 um2), 52% of the free core
-# area, next to the banks and their halos. It is set again from the routed cell area at RTL freeze.
+# The first routed partition held 603,263 um2 of standard cells (clock tree and repair buffers
+# included, fill left out) beside 186,361 um2 of banks, so 52% asks for a core of 1,518,508 um2.
+# The height then follows from the top's 1.6:1 outline, four strips high plus 102 um of channels and
+# margins, one strip wide plus 190 um of column and margins: 129 rows, and the width from the area.
 set row_height 3.78
 set site_width 0.48
 set margin_x [expr {20 * $site_width}]
 set margin_y $row_height
-set rows 113
+set rows 129
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
@@ -30,22 +29,14 @@ set bank_height [ord::dbu_to_microns [$bank getHeight]]
 set bank_west 200.0
 set halo 8.0
 set utilization 0.52
-set scan_growth 15.0
+set routed_cell_area 603263.0
+set macro_area [expr {2 * $bank_width * $bank_height}]
 
-set cell_area 0.0
-set flops 0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[string match sg13g2_df* [$master getName]]} { incr flops }
-}
-set needed_area [expr {($cell_area + $flops * $scan_growth) / $utilization}]
-set blocked_area [expr {2 * ($bank_width + 2 * $halo) * ($bank_height + $halo)}]
-set core_width [expr {ceil(($needed_area + $blocked_area) / $core_height / $site_width) * $site_width}]
+set core_area [expr {($routed_cell_area + $macro_area) / $utilization}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-puts [format "floorplan: %.0f um2 of cells, %d flops, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $flops $core_width $core_height $die_width $die_height]
+puts [format "floorplan: core %.2f x %.2f um for %.0f um2 of routed cells and %.0f um2 of banks, die %.2f x %.2f um" \
+    $core_width $core_height $routed_cell_area $macro_area $die_width $die_height]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
@@ -94,8 +85,8 @@ check_pin_lists [concat $west $east]
 set report [open $build_dir/floorplan.rpt w]
 puts $report [format "die_um           %.2f x %.2f" $die_width $die_height]
 puts $report [format "core_um          %.2f x %.2f" $core_width $core_height]
-puts $report [format "cell_area_um2    %.0f" $cell_area]
-puts $report [format "flops            %d" $flops]
+puts $report [format "routed_cell_um2  %.0f" $routed_cell_area]
+puts $report [format "macro_area_um2   %.0f" $macro_area]
 puts $report [format "rows             %d" [llength [[ord::get_db_block] getRows]]]
 foreach name $banks {
     set inst [[ord::get_db_block] findInst $name]

@@ -46,3 +46,23 @@ Each row is one flow run that decided something. The record beside it gives the 
      - not routed
      - 116,550
      - `placement trial <2026-12-20-placement-trial.rst>`_
+   * - first full pass
+     - ``afc_stream``
+     - GDS, sign-off
+     - +0.098 in the flow, -0.145 at sign-off
+     - 0 in the flow, -0.422 at sign-off
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 603,263
+     - `first full pass <2026-12-20-first-full-pass.rst>`_
+   * - first full pass
+     - ``otaru_afc``
+     - GDS, sign-off
+     - +0.505
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0 (one antenna net)
+     - 147,491
+     - `first full pass <2026-12-20-first-full-pass.rst>`_

@@ -55,8 +55,8 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-result outline [expr {abs($die_height - 430.0) <= 15.0 && $die_width >= 3.0 * $die_height}] \
-    [format "die %.2f x %.2f um (a strip about 430 um high, long east-west)" $die_width $die_height]
+result outline [expr {abs($die_height - 495.0) <= 15.0 && $die_width >= 3.0 * $die_height}] \
+    [format "die %.2f x %.2f um (a strip about 495 um high, long east-west)" $die_width $die_height]
 
 # utilization of cells and macros over the core
 set cell_area 0.0
@@ -117,7 +117,7 @@ if {[llength $west_edges] == 2} {
     set north [[$block findInst u_bank0.u_sram] getBBox]
     set south [[$block findInst u_bank1.u_sram] getBBox]
     set band [expr {[um [$north yMin]] - [um [$south yMax]]}]
-    result band [expr {$band >= 185.0}] [format "%.2f um between the banks' pin edges (about 192)" $band]
+    result band [expr {$band >= 185.0}] [format "%.2f um between the banks' pin edges (at least 185)" $band]
 }
 
 # keep-outs around the banks

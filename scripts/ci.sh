@@ -46,9 +46,9 @@ refused() {
     done
 }
 
-# sources, bench, mutants and lock at both levels
-step "signoff design and bench, top" signoff run signoff/otaru_afc.toml --only lock,design,bench,mutants --out "$out/signoff_top"
-step "signoff design and bench, partition" signoff run signoff/afc_stream.toml --only lock,design,bench,mutants --out "$out/signoff_stream"
+# sources, bench, coverage, mutants and lock at both levels
+step "signoff design and bench, top" signoff run signoff/otaru_afc.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
+step "signoff design and bench, partition" signoff run signoff/afc_stream.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_stream"
 
 # partition through global placement
 step "flow of the partition through global placement" make place-stream

@@ -318,10 +318,10 @@ module otaru_afc_tb;
   endtask
 
   // Checkers
-  integer chip_errors;
-  integer crystal_errors;
-  integer window_errors;
-  integer alarm_errors;
+  integer chip_errors = 0;
+  integer crystal_errors = 0;
+  integer window_errors = 0;
+  integer alarm_errors = 0;
   integer event_index;
   reg [13:0] expected_tcxo;
   reg expected_load;
@@ -427,12 +427,20 @@ module otaru_afc_tb;
 
   reg checking;
   reg in_reset;
+  integer reset_edges = 0;
+
+  // Judge the reset values only once a clock edge has passed in reset, because a
+  // netlist that starts from random values may see no reset edge at time zero.
+  always @(posedge core_clk) begin
+    if (in_reset)
+      reset_edges = reset_edges + 1;
+  end
 
   always @(negedge core_clk) begin
     if (players_on) begin
       if (checking && cycle >= 0 && cycle < run_cycles)
         check_outputs;
-      else if (checking && in_reset)
+      else if (checking && in_reset && reset_edges >= 2)
         check_reset_outputs;
       drive_samples;
     end
