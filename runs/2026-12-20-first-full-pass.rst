@@ -131,4 +131,15 @@ Sign-off
 
 Sign-off's slow corner reads 1.12 times the nominal capacitance, while the flow timed the partition with the nominal rules, so the flow's +0.098 ns became -0.145 ns. The worst net is ``_37931_/Y`` (``sg13g2_xnor2_1``) driving 106.8 fF with a 1.375 ns slew inside the derotator. The bank outputs drive the capture registers over up to 88 fF against the macro's 64 fF limit, and no stage buffers the ports. These are the next run's fixes: ``buffer_ports`` at placement, ``repair_design`` with capacitance and slew margins after the tree and at global route, repair against the sign-off capacitance, and a clock-root fanout of 8 at the top. The top's ``tcxo_word[6]`` keeps an antenna ratio of 278 against 200 after one repair round. The routed partition's utilization, 67.7% counting the banks, sets the outline at RTL freeze (specification, *Floorplan*).
 
+The project's own checks ran on the same netlists. ``scripts/scan_shift_sim`` shifted a pattern through the partition's 8 chains (533 and 534 flops) and the top's 9 (longest 2,244), each in exactly its traced length. ``scripts/flat_timing_run`` read both levels' final netlists with sign-off's parasitics, each partition copy under its own path, after its annotation check was taught that the tree's dummy loads drive nothing and that a net crossing a partition's edge is annotated in two parts:
+
+.. code-block:: text
+
+   flat_timing: FAIL setup slack -0.461 ns at the slow corner
+   Endpoint: u_stream3/u_nco.phase_even[4]_reg (recovery, from u_core_reset.synchronized_rst_n_reg)
+   flat_timing: FAIL hold slack -0.018 ns at the fast corner
+   Endpoint: mirror[56]_reg (removal, from u_ring_reset.synchronized_rst_n_reg)
+
+The core reset reaches the far partitions' flops later than the budget that the partition's timing view assumed, which only a flat session shows. Both misses are listed in ``signoff/pending``.
+
 Not run in this pass: the stricter antenna deck on the top's GDS, and timing of the partition's views in ``shift``.

@@ -129,7 +129,45 @@ if {$parasitics eq "spef"} {
         fail "cannot read $report_dir/$corner.annotation.rpt"
     }
     puts "flat_timing: $missing unannotated and $partial partially annotated drivers"
-    if {$missing > 0 || $partial > 0} { fail "parasitics do not cover the netlists, see $report_dir/$corner.annotation.rpt" }
+
+    # Count only drivers whose net has a load. The tree builder's dummy loads
+    # (clkload*) leave their outputs unconnected, and a net that crosses a
+    # partition's edge is annotated in two parts, one from each level's SPEF.
+    set real_missing 0
+    set real_partial 0
+    set section missing
+    foreach line [split $text "\n"] {
+        if {[regexp {partially unannotated} $line]} { set section partial; continue }
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { fail "cannot find the pin $name of $report_dir/$corner.annotation.rpt" }
+        set net [get_nets -quiet -of_objects $pin]
+        set loads {}
+        if {$net ne ""} {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        }
+        if {![llength $loads]} continue
+        if {$section eq "partial"} {
+            set level [lindex [split $name /] 0]
+            if {![string match u_stream* $level]} { set level top }
+            set crosses 0
+            foreach other [get_pins -quiet -of_objects $net] {
+                set other_level [lindex [split [get_full_name $other] /] 0]
+                if {![string match u_stream* $other_level]} { set other_level top }
+                if {$other_level ne $level} { set crosses 1 }
+            }
+            # a partition's net that carries the name of its port ends at the edge
+            if {$level ne "top" && [llength [get_pins -quiet [get_full_name $net]]]} { set crosses 1 }
+            if {$crosses} continue
+            incr real_partial
+        } else {
+            incr real_missing
+        }
+        puts "flat_timing: not annotated: $name"
+    }
+    puts "flat_timing: $real_missing unannotated and $real_partial partially annotated drivers with loads, away from the partitions' edges"
+    if {$real_missing > 0 || $real_partial > 0} { fail "parasitics do not cover the netlists, see $report_dir/$corner.annotation.rpt" }
 }
 
 # report
