@@ -119,7 +119,7 @@ The first global route overflowed by 163, at the mouths of the 20 um channels, w
 Sign-off
 --------
 
-``signoff run`` was then run whole on the partition and on the top (``build/signoff/<level>``). The partition's misses, from its report:
+``signoff run`` was then run whole on the partition and on the top (``build/signoff/<level>``). On the partition, DRC (862 rules of the kit's deck, 62 minutes), LVS, the power grid, static IR drop, antennas, routing, placement, equivalence with the synthesized netlist, crossings, coverage and mutants passed. Its misses, from its report:
 
 .. code-block:: text
 
@@ -129,7 +129,7 @@ Sign-off
         88.24 fF (at most 64)
    fail port_buffers: 86 ports meet logic with no buffer or pad between
 
-Sign-off's slow corner reads 1.12 times the nominal capacitance, while the flow timed the partition with the nominal rules, so the flow's +0.098 ns became -0.145 ns. The worst net is ``_37931_/Y`` (``sg13g2_xnor2_1``) driving 106.8 fF with a 1.375 ns slew inside the derotator. The bank outputs drive the capture registers over up to 88 fF against the macro's 64 fF limit, and no stage buffers the ports. These are the next run's fixes: ``buffer_ports`` at placement, ``repair_design`` with capacitance and slew margins after the tree and at global route, repair against the sign-off capacitance, and a clock-root fanout of 8 at the top. The top's ``tcxo_word[6]`` keeps an antenna ratio of 278 against 200 after one repair round. The routed partition's utilization, 67.7% counting the banks, sets the outline at RTL freeze (specification, *Floorplan*).
+Sign-off's slow corner reads 1.12 times the nominal capacitance, while the flow timed the partition with the nominal rules, so the flow's +0.098 ns became -0.145 ns. The worst net is ``_37931_/Y`` (``sg13g2_xnor2_1``) driving 106.8 fF with a 1.375 ns slew inside the derotator. The bank outputs drive the capture registers over up to 88 fF against the macro's 64 fF limit, and no stage buffers the ports. These are the next run's fixes: ``buffer_ports`` at placement, ``repair_design`` with capacitance and slew margins after the tree and at global route, repair against the sign-off capacitance, and a clock-root fanout of 8 at the top. The top's ``tcxo_word[6]`` keeps an antenna ratio of 278 against 200 after one repair round. Gate simulation failed from random and all-ones starts because the bench judged the reset values before a clock edge had passed in reset, with every chip and crystal-loop value matching afterwards; the bench now waits two edges. The top's DRC and LVS had not finished when this record was written. The routed partition's utilization, 67.7% counting the banks, sets the outline at RTL freeze (specification, *Floorplan*).
 
 The project's own checks ran on the same netlists. ``scripts/scan_shift_sim`` shifted a pattern through the partition's 8 chains (533 and 534 flops) and the top's 9 (longest 2,244), each in exactly its traced length. ``scripts/flat_timing_run`` read both levels' final netlists with sign-off's parasitics, each partition copy under its own path, after its annotation check was taught that the tree's dummy loads drive nothing and that a net crossing a partition's edge is annotated in two parts:
 
