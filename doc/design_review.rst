@@ -16,12 +16,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Finger 0 with an odd first word reads bank 0 in its first and third slots, and finger 1 with an even first word reads it in its first and second, so bank 0 is busy for three cycles running. With a two-cycle wait budget, a write waits three cycles and its word is readable only at edge 9, against the limit of 8.
      - serious
      - The write wait is budgeted at three cycles, and the derotated word stands in its write register four cycles after the completing beat, so it is written by cycle 7 and readable from cycle 8.
-     - ``min_delay``; the latency probe over every sample phase and group parity (planned with the first full pass)
+     - ``min_delay``; ``scripts/latency_probe`` over every sample phase and group parity (8 cycles)
    * - R2
      - The prompt window is complete only after the group's second read, so the first pipeline registered the prompt at the east edge 10 cycles after the first read, with no cycle in hand.
      - minor
      - Latency counts from the bank's capture of the first read address, and round and saturate share the cycle that carries the point to the partition's east edge. The prompt is registered at the top's east edge at edge 9.
-     - every model-checked run (chip outputs checked in cycle ``t + 10``); the latency probe (planned)
+     - every model-checked run (chip outputs checked in cycle ``t + 10``); ``scripts/latency_probe`` for every finger (10 cycles)
    * - R3
      - With the banks in the west third of a 2,600 um partition, only 82 by 430 um remains west of them for about 32,000 um2 of input, NCO, derotator and write logic.
      - minor
@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - If ``rst_n`` or ``scan_en`` were registered inside the partition like data ports, shift data would pass through those registers and reset the partition or stop its chains mid-shift.
      - minor
      - Only data ports are registered. The clock, ``rst_n``, ``scan_en``, ``test_mode`` and the scan ports are not.
-     - scan shift simulation through every chain at both levels (planned with the first full pass)
+     - ``scripts/scan_shift_sim`` through every chain of both levels' final netlists
    * - R8
      - With no finger assigned, the frequency error divides zero by zero, a restoring divider returns all ones, and the crystal loop drives ``tcxo_word`` to its limit.
      - minor
@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Chain 8 holds only ``ring_clk`` flip-flops, so its scan ports timed against ``core_clk`` in ``func`` are either cut or timed against an asynchronous clock.
      - minor
      - Chain 8's ports are timed on ``ring_clk`` with the ring budgets in both modes, which also meets the functional scan budgets.
-     - ``signoff run --early`` on the top in both modes; whole runs (planned)
+     - ``signoff run --early`` on the top in both modes; the first whole run of the top
    * - R10
      - Spare gates conflict with the rule that every cell serves the function, and the ECO may move cells, so it does not need them.
      - minor
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - An outline sized from placed cell area at 52% ends near 54% once clock-tree, hold and repair buffers are added.
      - minor
      - The outline is set at RTL freeze from the first routed run's cell area.
-     - utilization of the routed partition (planned)
+     - the first routed partition (67.7%), from which the outline was set; ``scripts/check_floorplan.tcl``
    * - R12
      - Setting ``FINGERS`` from the first cell count could be read as sizing logic to reach a figure.
      - minor
