@@ -25,7 +25,7 @@ top_dir := build/$(top)
 stream_views := $(stream_dir)/$(stream).lef $(foreach corner,slow typ fast,$(stream_dir)/$(stream)_$(corner).lib)
 kit_gds := $(kit)/gds/sg13g2_stdcell.gds $(kit)/gds/$(sram).gds
 kit_lefs := $(kit)/lef/sg13g2_tech.lef $(kit)/lef/sg13g2_stdcell.lef $(kit)/lef/$(sram).lef
-repair_settings := CORNERS='slow fast' SETUP_MARGIN=0.05 HOLD_MARGIN=0.1
+repair_settings := CORNERS='slow fast' SETUP_MARGIN=0.05 HOLD_MARGIN=0.1 CAP_MARGIN=20 SLEW_MARGIN=20
 stream_layers := ROUTING_LAYERS=Metal1-Metal5
 top_layers := ROUTING_LAYERS=Metal1-TopMetal1
 # Keep Metal1 for pin access, and leave Metal2 and Metal3 room for the detailed router. The top's east
@@ -36,8 +36,8 @@ top_adjustments := LAYER_ADJUSTMENTS='Metal1 0.8 Metal2 0.4 Metal3 0.5 Metal4 0.
 
 .PHONY: all place gds signoff checks checks-cases stream top
 .PHONY: synth-stream floorplan-stream scan-stream pdn-stream place-stream stitch-stream cts-stream route-stream
-.PHONY: finish-stream abstract-stream
-.PHONY: synth-top floorplan-top scan-top pdn-top place-top stitch-top cts-top route-top finish-top
+.PHONY: extract-stream repair-stream finish-stream abstract-stream
+.PHONY: synth-top floorplan-top scan-top pdn-top place-top stitch-top cts-top route-top extract-top repair-top finish-top
 .PHONY: clean-stream clean-top
 .PHONY: ci cases
 
@@ -97,9 +97,21 @@ route-stream: cts-stream
 		"SDC=constraints/$(stream).func.sdc $(stream_layers) $(stream_adjustments) $(repair_settings)" \
 		"$(openroad) flow/route.tcl"
 
-finish-stream: route-stream
-	@$(stage) $(stream) finish "$(stream_dir)/final.odb $(stream_dir)/final.def $(stream_dir)/final.v $(stream_dir)/final.spef $(stream_dir)/final.gds $(stream_dir)/final.png" \
-		"flow/finish.tcl flow/common.tcl flow/corners.tcl flow/stream.py flow/route_picture.sh flow/route_picture.py $(stream_dir)/route.odb $(kit_views) $(corner_views) $(kit_gds) constraints/$(stream).func.sdc" \
+extract-stream: route-stream
+	@$(stage) $(stream) extract "$(stream_dir)/route_slow.spef $(stream_dir)/route_typ.spef $(stream_dir)/route_fast.spef" \
+		"flow/extract.tcl flow/common.tcl flow/corners.tcl $(stream_dir)/route.odb $(kit_views)" \
+		"" \
+		"$(openroad) flow/extract.tcl"
+
+repair-stream: extract-stream
+	@$(stage) $(stream) repair $(stream_dir)/repair.odb \
+		"flow/repair.tcl flow/common.tcl flow/corners.tcl $(stream_dir)/route.odb $(stream_dir)/route_slow.spef $(stream_dir)/route_typ.spef $(stream_dir)/route_fast.spef $(kit_views) $(corner_views) constraints/$(stream).func.sdc" \
+		"SDC=constraints/$(stream).func.sdc $(stream_layers) $(repair_settings)" \
+		"$(openroad) flow/repair.tcl"
+
+finish-stream: repair-stream
+	@$(stage) $(stream) finish "$(stream_dir)/final.odb $(stream_dir)/final.def $(stream_dir)/final.v $(stream_dir)/final.spef $(stream_dir)/final_slow.spef $(stream_dir)/final_typ.spef $(stream_dir)/final_fast.spef $(stream_dir)/final.gds $(stream_dir)/final.png" \
+		"flow/finish.tcl flow/common.tcl flow/corners.tcl flow/stream.py flow/route_picture.sh flow/route_picture.py $(stream_dir)/repair.odb $(kit_views) $(corner_views) $(kit_gds) constraints/$(stream).func.sdc" \
 		"SDC=constraints/$(stream).func.sdc $(stream_layers) $(repair_settings)" \
 		"$(openroad) flow/finish.tcl \
 		&& klayout -zz -r flow/stream.py -rd layout=$(stream_dir)/final.def -rd top=$(stream) \
@@ -108,7 +120,7 @@ finish-stream: route-stream
 
 abstract-stream: finish-stream
 	@$(stage) $(stream) abstract "$(stream_views)" \
-		"flow/abstract.tcl flow/common.tcl $(stream_dir)/final.odb $(stream_dir)/final.spef $(kit_views) $(corner_views) constraints/$(stream).func.sdc" \
+		"flow/abstract.tcl flow/common.tcl $(stream_dir)/final.odb $(stream_dir)/final_slow.spef $(stream_dir)/final_typ.spef $(stream_dir)/final_fast.spef $(kit_views) $(corner_views) constraints/$(stream).func.sdc" \
 		"SDC=constraints/$(stream).func.sdc" \
 		"for corner in slow typ fast; do CORNER=\$$corner $(openroad) flow/abstract.tcl || exit 1; done"
 
@@ -162,9 +174,21 @@ route-top: cts-top
 		"PARTITION_DIR=$(stream_dir) SDC=constraints/$(top).func.sdc $(top_layers) $(top_adjustments) $(repair_settings)" \
 		"$(openroad) flow/route.tcl"
 
-finish-top: route-top
+extract-top: route-top
+	@$(stage) $(top) extract "$(top_dir)/route_slow.spef $(top_dir)/route_typ.spef $(top_dir)/route_fast.spef" \
+		"flow/extract.tcl flow/common.tcl flow/corners.tcl $(top_dir)/route.odb $(stream_views) $(kit_views)" \
+		"PARTITION_DIR=$(stream_dir)" \
+		"$(openroad) flow/extract.tcl"
+
+repair-top: extract-top
+	@$(stage) $(top) repair $(top_dir)/repair.odb \
+		"flow/repair.tcl flow/common.tcl flow/corners.tcl $(top_dir)/route.odb $(top_dir)/route_slow.spef $(top_dir)/route_typ.spef $(top_dir)/route_fast.spef $(stream_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc" \
+		"SDC=constraints/$(top).func.sdc PARTITION_DIR=$(stream_dir) $(top_layers) $(repair_settings)" \
+		"$(openroad) flow/repair.tcl"
+
+finish-top: repair-top
 	@$(stage) $(top) finish "$(top_dir)/final.odb $(top_dir)/final.def $(top_dir)/final.v $(top_dir)/final.spef $(top_dir)/final.gds $(top_dir)/final.png" \
-		"flow/finish.tcl flow/common.tcl flow/corners.tcl flow/stream.py flow/route_picture.sh flow/route_picture.py $(top_dir)/route.odb $(stream_views) $(stream_dir)/final.gds $(kit_views) $(corner_views) $(kit_gds) constraints/$(top).func.sdc" \
+		"flow/finish.tcl flow/common.tcl flow/corners.tcl flow/stream.py flow/route_picture.sh flow/route_picture.py $(top_dir)/repair.odb $(stream_views) $(stream_dir)/final.gds $(kit_views) $(corner_views) $(kit_gds) constraints/$(top).func.sdc" \
 		"PARTITION_DIR=$(stream_dir) SDC=constraints/$(top).func.sdc $(top_layers) $(repair_settings)" \
 		"$(openroad) flow/finish.tcl \
 		&& klayout -zz -r flow/stream.py -rd layout=$(top_dir)/final.def -rd top=$(top) \

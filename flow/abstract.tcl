@@ -19,7 +19,7 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 # Time the routed partition on its extracted wires
-read_spef $build_dir/final.spef
+read_spef $build_dir/final_$corner.spef
 
 write_timing_model -library_name ${partition}_$corner -cell_name $partition $build_dir/${partition}_$corner.lib
 puts "abstract: wrote $build_dir/${partition}_$corner.lib"

@@ -104,9 +104,27 @@ proc read_constraints {path} {
     record_check "constraints name existing objects" [regexp -all -line -inline {^.*(not found|no valid objects).*$} $text]
 }
 
-# Apply the kit's wire parasitics and the derates for on-chip variation
+# Wire capacitance of each corner against the kit's nominal extraction
+# Sign-off extracts once with the kit's rules and reads 12% more capacitance at the slow corner and 12%
+# less at the fast one, with resistance unchanged. The first routed partition missed setup by 0.145 ns at
+# sign-off while the flow, timing nominal wires, saw it met.
+array set capacitance_factor {slow 1.12 typ 1.0 fast 0.88}
+
+# Apply the kit's wire parasitics, scaled for each corner, and the derates for on-chip variation
 proc set_parasitics_and_derates {} {
-    source $::kit/setRC.tcl
+    set stream [open $::kit/setRC.tcl]
+    set lines [split [read $stream] \n]
+    close $stream
+    foreach name $::corners {
+        set corner_option [expr {[info exists ::env(CORNERS)] ? [list -corner $name] : {}}]
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
+            if {[regexp {^(.*-capacitance\s+)(\S+)(.*)$} $line -> head value tail]} {
+                set line "$head[expr {$value * $::capacitance_factor($name)}]$tail"
+            }
+            eval $line $corner_option
+        }
+    }
     set_timing_derate -early 0.95 -cell_delay
     set_timing_derate -late 1.05 -cell_delay
     set_timing_derate -early 0.95 -net_delay

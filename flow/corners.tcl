@@ -30,7 +30,7 @@ proc repair_setup {} {
     if {[llength $names]} {
         remove_buffers {*}$names
         estimate_parasitics {*}$::parasitics_source
-        repair_design
+        repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
         repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
     }
 }
@@ -109,5 +109,39 @@ proc report_corners {path} {
         report_check_types -max_slew -max_capacitance -max_fanout -violators
         report_clock_skew
         report_clock_latency
+    }
+}
+
+# Extract the wires with the kit's rules and write one SPEF a corner
+# Each corner's copy differs from the nominal one only in its capacitance unit, as sign-off reads them.
+# Extraction drops the router's patches from the database, so the caller writes its database first.
+proc write_corner_spefs {name} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+    set nominal $::build_dir/$name.spef
+    write_spef $nominal
+    set stream [open $nominal]
+    set text [read $stream]
+    close $stream
+    foreach corner {slow typ fast} {
+        if {![regexp {\*C_UNIT\s+(\S+)\s+PF} $text -> unit]} { fail "$nominal has no capacitance unit in pF" }
+        set scaled [expr {$unit * $::capacitance_factor($corner)}]
+        regsub {\*C_UNIT\s+\S+\s+PF} $text "*C_UNIT $scaled PF" corner_text
+        set stream [open $::build_dir/${name}_$corner.spef w]
+        puts -nonewline $stream $corner_text
+        close $stream
+    }
+}
+
+# Read the SPEF of each loaded corner
+proc read_corner_spefs {name} {
+    foreach corner $::corners {
+        set path $::build_dir/${name}_$corner.spef
+        if {![file exists $path]} { fail "$path is missing" }
+        if {[info exists ::env(CORNERS)]} {
+            read_spef -corner $corner $path
+        } else {
+            read_spef $path
+        }
     }
 }

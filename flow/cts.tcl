@@ -28,6 +28,32 @@ clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -repair_clock_nets \
     -apply_ndr none
+
+# Split every clock net that drives more than eight pins
+# The tree builder left the root of the top's gated mirror clock driving 16 leaf buffers. Each such net
+# gets one buffer for every eight of its pins, ordered west to east, so that all of them take one more
+# stage and keep their skew.
+set split 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend loads [list [lindex [$iterm getAvgXY] 1] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set pins {}
+        foreach load [lrange $loads $first [expr {$first + $size - 1}]] { lappend pins [lindex $load 1] }
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins]
+    }
+    puts "cts: split [$net getName] with [llength $loads] pins into $groups groups"
+    incr split
+}
+record_check "clock nets of fanout 8 at most after splitting $split" {}
 global_connect
 detailed_placement
 
@@ -46,7 +72,7 @@ report_to $build_dir/cts_tree.rpt {
 write_summary $build_dir/cts_before_repair.rpt
 
 # Repair slew and load, then setup and hold at both corners
-repair_design
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -verbose
 global_connect

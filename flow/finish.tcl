@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 
-load_stage route
+load_stage repair
 set check_report $build_dir/finish_checks.rpt
 file delete $check_report
 set_routing_layers -signal $::env(ROUTING_LAYERS)
@@ -33,13 +33,9 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
-# Extract the wires with the kit's rules and read them at both corners
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach name $corners {
-    read_spef -corner $name $build_dir/final.spef
-}
+# Extract the wires and read them at both corners
+write_corner_spefs final
+read_corner_spefs final
 
 # Report both corners
 report_corners $build_dir/finish_timing.rpt

@@ -60,6 +60,57 @@ proc check_supplies {} {
 }
 check_supplies
 
+# Place the capture registers under their bank's output pins
+# A_DOUT has 5.4 ns of clock-to-output and a load limit of 64 fF, so nothing but a short wire may lie
+# between the pin and its capture flop. The placer pulled them 100 um and more toward the alignment logic
+# and the router then drove 88 fF, so each flop is placed in one of the three rows beside the bank's pin
+# edge, right at its pin, and held there through global placement. The pins are 6.06 um apart and a flop
+# is 16.8 um wide, hence three rows.
+proc place_capture_registers {bank_name} {
+    set block [ord::get_db_block]
+    set bank [$block findInst $bank_name]
+    set box [$bank getBBox]
+    set pins_north [expr {[$bank getOrient] eq "MX"}]
+    set edge [expr {$pins_north ? [$box yMax] : [$box yMin]}]
+    set rows {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] > [$box xMin] || [$row_box xMax] < [$box xMax]} continue
+        if {$pins_north && [$row_box yMin] >= $edge} { lappend rows [list [expr {[$row_box yMin] - $edge}] $row] }
+        if {!$pins_north && [$row_box yMax] <= $edge} { lappend rows [list [expr {$edge - [$row_box yMax]}] $row] }
+    }
+    set rows [lrange [lsort -integer -index 0 $rows] 0 2]
+    if {[llength $rows] != 3} { fail "found [llength $rows] rows beside the pin edge of $bank_name" }
+    set placed 0
+    foreach iterm [$bank getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        if {![regexp {\[(\d+)\]} [[$iterm getMTerm] getName] -> bit]} { fail "unreadable pin [[$iterm getMTerm] getName]" }
+        set flops {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
+                lappend flops [$load getInst]
+            }
+        }
+        if {[llength $flops] != 1} { fail "$bank_name/A_DOUT\[$bit\] feeds [llength $flops] scan flops, not one" }
+        set flop [lindex $flops 0]
+        set row [lindex [lindex $rows [expr {$bit % 3}]] 1]
+        set site [[$row getSite] getWidth]
+        set origin [lindex [$row getOrigin] 0]
+        set x [expr {[[$iterm getBBox] xCenter] - [[$flop getMaster] getWidth] / 2}]
+        set x [expr {$origin + round(double($x - $origin) / $site) * $site}]
+        $flop setOrient [$row getOrient]
+        $flop setLocation $x [lindex [$row getOrigin] 1]
+        $flop setPlacementStatus FIRM
+        incr placed
+    }
+    if {$placed != 64} { fail "placed $placed capture registers at $bank_name, not 64" }
+    puts "place: 64 capture registers placed at the pins of $bank_name"
+}
+if {$level eq $partition} {
+    place_capture_registers u_bank0.u_sram
+    place_capture_registers u_bank1.u_sram
+}
+
 # Leave scan_en and test_mode free while placing and repairing
 # repair_design skips a net under case analysis, and the scan enable net reaches every flop.
 unset_case_analysis [get_ports {scan_en test_mode}]

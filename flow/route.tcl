@@ -91,7 +91,7 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 write_summary $build_dir/route_global_before_repair.rpt [list overflow $overflow]
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 detailed_placement
@@ -111,8 +111,9 @@ record_check "placement legal after antenna repair" $problems
 set route_options [list -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
 
-# Repair what antenna violations the detailed routes left, once
-if {[check_antennas]} {
+# Repair what antenna violations the detailed routes left
+# One round left a net of the top at a ratio of 278 against 200, so up to three are run.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
     global_connect
     detailed_route {*}$route_options

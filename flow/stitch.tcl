@@ -217,6 +217,11 @@ puts "stitch: removed $removed buffers of the old chains"
 # Buffer the new scan nets where they are long, then legalize
 # scan_en and test_mode stay free here, as in placement, so that repair reaches every net.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Buffer every port but the clocks
+# Sign-off wants a buffer at each port that switches. The buffers go in after stitching, since stitching
+# joins the scan ports straight to the chain ends and would leave buffers placed earlier with no load.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 global_connect

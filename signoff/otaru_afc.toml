@@ -54,6 +54,6 @@ reason = "held without reset while the request is raised, and read only once the
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_stream*/scan_in*"]
 stage = "layout"
-reason = "the flow replaces flip-flops by scan flip-flops and stitches the chains after placement"
+reason = "the flow replaces flip-flops by scan flip-flops and stitches the chains after placement, through the top's flops and then each partition's chain of the same number"

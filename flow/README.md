@@ -25,11 +25,13 @@ Every OpenROAD run uses `THREADS` threads, 4 by default, so that repeated runs g
 | floorplan | `floorplan_stream.tcl`, `floorplan_top.tcl` | `floorplan.odb` | sizes the outline, places the banks or the partitions, cuts the rows, sets the tracks and places the pins |
 | scan | `scan.tcl` | `scan.odb` | replaces every flop by its scan twin and stitches the chains between the scan ports in netlist order |
 | pdn | `pdn_stream.tcl`, `pdn_top.tcl` | `pdn.odb` | builds the power grid and checks every supply pin and both nets |
-| place | `place.tcl` | `place.odb`, `place.png` | checks constraints, macros and supplies, places, repairs and legalizes, and reports timing and area at the slow corner |
-| stitch | `stitch.tcl` | `stitch.odb`, `scan_chains.rpt` | stitches the chains again by location, removes the old chains' buffers, repairs the new scan nets and traces every chain |
+| place | `place.tcl` | `place.odb`, `place.png` | checks constraints, macros and supplies, places the banks' capture registers at their pins, places, repairs and legalizes, and reports timing and area at the slow corner |
+| stitch | `stitch.tcl` | `stitch.odb`, `scan_chains.rpt` | stitches the chains again by location, removes the old chains' buffers, buffers every port but the clocks, repairs the new scan nets and traces every chain |
 | cts | `cts.tcl` | `cts.odb` | builds the clock tree, reads the SDC again with the tree built, and repairs setup and hold at the slow and fast corners |
 | route | `route.tcl` | `route.odb` | guards the partitions' pins with diodes (top), routes globally and stops on overflow, repairs timing and antennas, and routes in detail |
-| finish | `finish.tcl`, `stream.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final.gds`, `final.png` | places fill, writes the final views, extracts the wires and reports both corners, and streams the GDS |
+| extract | `extract.tcl` | `route_<corner>.spef` | extracts the routed wires with the kit's rules and writes one SPEF for each corner |
+| repair | `repair.tcl` | `repair.odb` | times the extracted wires at both corners, repairs load, slew, setup (by sizing) and hold, routes the touched nets again and repairs their antennas |
+| finish | `finish.tcl`, `stream.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final_<corner>.spef`, `final.gds`, `final.png` | places fill, writes the final views, extracts the wires and reports both corners, and streams the GDS |
 | abstract | `abstract.tcl` | `afc_stream.lef`, `afc_stream_<corner>.lib` | writes the partition's abstract and one timing view for each corner, each corner in a session of its own, from the routed database and its extracted wires, without the SDC's port drivers and derates, which the top applies itself |
 
 `common.tcl` is sourced by every OpenROAD stage. It reads the kit, the SRAM and, at the top, the partition's views, and holds the checks and helpers that several stages share. With `CORNERS` set it loads each named corner, as the stages after placement do with `slow fast`. `corners.tcl` holds what those stages share: reading the SDC again once the tree is built, setup repair, and the reports at both corners.
@@ -44,7 +46,7 @@ The scan stage stitches the chains in netlist order, so that placement sees them
 
 The top's floorplan puts soft placement blockages over the channels between the partitions and the margins beside them, so that the top's logic stays in the east column. Without them the placer filled the channels' east ends, and the global route overflowed there. Port buffers and the partitions' diodes can still be legalized under the blockages.
 
-The tree is built with sink clusters of at most 8, because the kit's fanout limit of 8 also binds the clock nets. The tree builder puts the clock gates on the macros' tree, and it clusters those as the registers. At the top the partitions' clock pins are sinks, balanced by the insertion delay that the partition's Liberty views give. Setup and hold are repaired at both corners after the tree, with 0.05 ns of setup and 0.1 ns of hold margin, and again at global route.
+The tree is built with sink clusters of at most 8, because the kit's fanout limit of 8 also binds the clock nets. A clock net that still drives more than 8 pins afterwards gets one `sg13g2_buf_16` for every 8 of them, so that all its pins keep the same number of stages. The tree builder puts the clock gates on the macros' tree, and it clusters those as the registers. At the top the partitions' clock pins are sinks, balanced by the insertion delay that the partition's Liberty views give. Setup and hold are repaired at both corners after the tree, with 0.05 ns of setup and 0.1 ns of hold margin and 20% of margin on every load and slew limit, again at global route, and once more on the extracted wires of the routed database (the repair stage), which routes the nets that it touched again.
 
 Global routing leaves part of each layer free (`LAYER_ADJUSTMENTS` in the `Makefile`): 0.8 on Metal1, which serves pin access, 0.65 on Metal2 (0.4 at the top, whose narrow east column carries its wires north and south on Metal2 and Metal4), 0.5 on Metal3 and 0.15 above. A global route that overflows stops the stage before detailed routing and leaves `route_overflow.odb` and `route_congestion.rpt`. The partition routes signals on Metal1 to Metal5 and the top on Metal1 to TopMetal1. At the top an `sg13g2_antennanp` diode is placed beside every partition input and beside every gate that a partition drives, because the partition's abstract carries no antenna values.
 
@@ -78,6 +80,10 @@ The place stage writes `place_checks.rpt` and exits non-zero if any of these fai
 Utilization counts the standard cells without fill or decap, and the macros, over the core.
 
 Placement reports timing at the slow corner (1.08 V, 125 C) with 5% derates on cells and nets, 0.2 ns setup uncertainty and 50 ps hold uncertainty, with the clock still ideal. The later stages report the slow and the fast corner (1.32 V, -40 C for the cells, -55 C for the SRAM) in functional mode, with the clock propagated. The finish stage times the wires extracted with the kit's rules. `scan_en` and `test_mode` are free while the cells are placed and repaired, so that the scan enable gets a buffer tree, and held at 0 again for the report.
+
+## Wire parasitics
+
+Sign-off extracts the routed wires once with the kit's rules and reads them with 12% more capacitance at the slow corner and 12% less at the fast one. The flow scales the kit's per-layer estimates (`setRC.tcl`) by the same factors for each corner it loads, and writes its own extracted SPEF in the same way (`route_<corner>.spef`, `final_<corner>.spef`). On the first routed partition, the nominal estimates read setup at -0.026 ns where sign-off found -0.145 ns, and the scaled ones read -0.269 ns, so the scaled estimates are the safer side.
 
 ## Kit corrections
 
