@@ -45,12 +45,15 @@ foreach net [[ord::get_db_block] getNets] {
     set loads [lsort -integer -index 0 $loads]
     set groups [expr {([llength $loads] + 7) / 8}]
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    puts "cts: splitting [$net getName] with [llength $loads] pins into $groups groups"
+    set group 0
     for {set first 0} {$first < [llength $loads]} {incr first $size} {
         set pins {}
         foreach load [lrange $loads $first [expr {$first + $size - 1}]] { lappend pins [lindex $load 1] }
-        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] \
+            -buffer_name clksplit_${split}_$group -net_name clksplit_net_${split}_$group
+        incr group
     }
-    puts "cts: split [$net getName] with [llength $loads] pins into $groups groups"
     incr split
 }
 record_check "clock nets of fanout 8 at most after splitting $split" {}
