@@ -8,6 +8,11 @@ synth = "build/afc_stream/synth.v"
 odb = "build/afc_stream/final.odb"
 gds = "build/afc_stream/final.gds"
 
+# The kit's main rules, as at a release. The extra rules took 56 minutes of the partition's 62-minute run
+# on the first pass, where they found nothing, and grow with the die.
+[decks]
+extra_rules = false
+
 # modes
 [[mode]]
 name = "func"

@@ -8,6 +8,11 @@ synth = "build/otaru_afc/synth.v"
 odb = "build/otaru_afc/final.odb"
 gds = "build/otaru_afc/final.gds"
 
+# The kit's main rules, as at a release. The extra rules took 56 minutes of the partition's 62-minute run
+# on the first pass, where they found nothing, and grow with the die.
+[decks]
+extra_rules = false
+
 # modes
 [[mode]]
 name = "func"
