@@ -203,6 +203,8 @@ For each finger there are early, prompt and late accumulators, 20 bits each for 
 
 to its accumulator, so the CPICH symbol ``1 + j`` despreads to a positive real and imaginary part. A symbol is the set of chips with one value of ``floor(I/256)``. When a group's chip index enters a new symbol (``I mod 256 = 0`` after its step), the accumulated sums close that symbol before the group's own points are added, and the accumulators restart with them. Every symbol has 256 points, except the first after an assignment, which starts at the assigned chip index.
 
+The accumulator that a point adds to is read in the cycle in which the point is despread, and the add follows a cycle later. This is safe because the sum written in between belongs to the previous slot, which is always another finger or another kind of point. The read was moved ahead of the add after the second routed partition, whose worst setup paths ran from the finger select through the 24-way read and the 20-bit add into the accumulators (-0.37 ns after the clock tree).
+
 Discriminators and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -58,6 +58,23 @@ module afc_despreader #(
         endcase
     end
 
+    // read the sum that the point adds to, I in the upper half
+    // The sum is read in the point's own cycle, a cycle before the add. The sum written in that cycle
+    // belongs to the previous slot, which is another finger or another kind, because each finger's
+    // early, prompt and late points come once a frame in slots of their own.
+    wire [39:0] early [0:FINGERS-1];
+    wire [39:0] prompt [0:FINGERS-1];
+    wire [39:0] late [0:FINGERS-1];
+    reg  [39:0] point_sum_read;
+
+    always @* begin
+        case (point_kind)
+            EARLY: point_sum_read = early[point_select];
+            PROMPT: point_sum_read = prompt[point_select];
+            default: point_sum_read = late[point_select];
+        endcase
+    end
+
     // register the despread point
     reg        despread_valid;
     reg [1:0]  despread_kind;
@@ -65,6 +82,7 @@ module afc_despreader #(
     reg        despread_restart;
     reg [11:0] despread_i;
     reg [11:0] despread_q;
+    reg [39:0] selected;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -80,21 +98,7 @@ module afc_despreader #(
         despread_restart <= restart;
         despread_i <= value_i;
         despread_q <= value_q;
-    end
-
-    // read the sum that the point adds to, I in the upper half
-    wire [39:0] early [0:FINGERS-1];
-    wire [39:0] prompt [0:FINGERS-1];
-    wire [39:0] late [0:FINGERS-1];
-    reg  [39:0] selected;
-    wire [SELECT_WIDTH-1:0] despread_select = despread_finger[SELECT_WIDTH-1:0];
-
-    always @* begin
-        case (despread_kind)
-            EARLY: selected = early[despread_select];
-            PROMPT: selected = prompt[despread_select];
-            default: selected = late[despread_select];
-        endcase
+        selected <= point_sum_read;
     end
 
     // pass the reduced sums that this add replaces
