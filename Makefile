@@ -197,11 +197,12 @@ finish-top: repair-top
 
 # Sign-off, both levels from RTL to GDS, the partition first
 
-# Run every level and every own check even when one fails, then report the failure.
+# Run every level and every own check even when one fails, then report the failure. Each level's
+# figures go to runs/signoff.csv, to be committed with the run.
 signoff: gds
 	status=0; \
-	signoff run signoff/$(stream).toml --out build/signoff/$(stream) || status=1; \
-	signoff run signoff/$(top).toml --out build/signoff/$(top) || status=1; \
+	signoff run signoff/$(stream).toml --record --out build/signoff/$(stream) || status=1; \
+	signoff run signoff/$(top).toml --record --out build/signoff/$(top) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
