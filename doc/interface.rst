@@ -384,7 +384,7 @@ Configuration bus
    * - 5 to 7
      - ignored
 
-The top sends fields 1, 2, 3, 4 and 0 in five consecutive cycles to both streams of the carrier. A field-0 write presented in cycle ``c`` is applied at the first frame ``k`` that is a multiple of 256 with ``36k >= c + 4``.
+The top sends fields 1, 2, 3, 4 and 0 in five consecutive cycles to both streams of the carrier. ``cfg_addr`` and ``cfg_data`` are shared by all four partitions and change while ``cfg_valid`` is low, and a partition ignores them in every cycle in which its own ``cfg_valid`` is low. A staged record therefore stays until the next write to that partition. A field-0 write presented in cycle ``c`` is applied at the first frame ``k`` that is a multiple of 256 with ``36k >= c + 4``.
 
 A partition decides four cycles before such a frame which assignment each finger takes, and loads the code record of the last finger up to 33 cycles after the frame starts. A field-0 write in between would give that finger its delay from one write and its code from another, so the top never presents a field-0 write from 8 cycles before to 40 cycles after the start of a frame that is a multiple of 256, and the partition's behaviour for a field-0 write inside that window is not defined. An ``ASSIGN`` that lands near such a frame waits until the window has passed, and is then applied at the following boundary.
 

@@ -217,7 +217,7 @@ Each closed symbol is reduced to 14-bit values ``A = acc >>> 6`` (for E, P and L
    rep_energy = min(eP >> 10, 65535)                         unsigned
    rep_cross  = sat16((QI*APQ - QQ*API + 512) >>> 10)       signed
 
-The early-minus-late difference and the cross product are rounded to nearest, since both are summed over many reports by the loops and a truncation would bias them. The reduction keeps about 8 bits of prompt amplitude for a pilot despread from samples of amplitude 5, a CPICH at -10 dB under an AGC that holds the samples near 32 rms, and saturates only for a pilot near full scale.
+The early-minus-late difference and the cross product are rounded to nearest, since both are summed over many reports by the loops and a truncation would bias them. The reduction keeps about 8 bits of prompt amplitude for a pilot despread from samples of amplitude 5, a CPICH at -10 dB under an AGC that holds the samples near 32 rms. A point is at most 512 in magnitude in each part, so a symbol's sum is at most 262,144, every reduced value at most 4,097 and every energy below 16,790,000. No input can therefore saturate any of the three reports, and the saturation only bounds the arithmetic.
 ``QI`` and ``QQ`` are the finger's reduced prompt of its previous report, and 0 for its first report after an assignment, so the cross product is the imaginary part of the previous prompt's conjugate times the current one: positive when the phase advances, that is, for a positive residual frequency. Symbol closes of different fingers are at least three cycles apart, so one discriminator with an initiation interval of three cycles serves all fingers, and every report has the same latency (interface document, *Reports*).
 
 Chip output

@@ -630,17 +630,28 @@ def case_min_delay(fingers):
     schedule = case.schedule
     set_gains(case)
     schedule.register(afc.REG_CTRL, 3, 0, label="ctrl")
+    # Finger fingers - 2 is assigned on carrier 0 ahead of three more carrier 0
+    # assignments, and on carrier 1 after them. Carrier 0 must keep its own
+    # record for that finger although a later record is staged there and the
+    # same finger number is then assigned to the other carrier.
+    shared = fingers - 2
     plan = [
-        (0, 0, afc.D_MIN, 0), (0, fingers - 1, afc.D_MAX, 2),
+        (0, 0, afc.D_MIN, 0), (0, shared, reference - carriers[0].paths[1].delay(0) + 10, 1),
+        (0, fingers - 1, afc.D_MAX, 2),
         (0, 1, reference - carriers[0].paths[1].delay(0), 1), (0, 2, afc.D_MIN - 12 + 512, 0),
+        (1, shared, reference - carriers[1].paths[1].delay(0) + 512 - 8, 1),
         (1, 0, 600, 0), (1, fingers - 1, 131071, 2),
         (1, 1, reference - carriers[1].paths[1].delay(0) + 12, 1), (1, 2, afc.D_MAX + 12 - 512, 2),
     ]
+    records = {}
     for carrier, finger, delay, path_number in plan:
         path = carriers[carrier].paths[path_number]
         record = carriers[carrier].record(256, afc.clamp(delay, afc.D_MIN, afc.D_MAX), path)
         record["delay"] = delay
+        records[carrier, finger] = record
         require(schedule.assign(carrier, finger, record) == 256, "min_delay assignments apply at frame 256")
+    code = [tuple(records[0, finger][name] for name in ("x", "y", "index")) for finger in (shared, 2)]
+    require(code[0] != code[1], "min_delay stages another code record on carrier 0 after finger %d" % shared)
 
     def check(model):
         minimum = [e for e in model.clamp_events if e[2] == 0]

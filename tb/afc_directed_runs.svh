@@ -678,6 +678,9 @@ task automatic run_cadence;
   integer cycle;
   integer rise;
   integer offset;
+  integer start;
+  integer boundary;
+  integer counts [0:3];
   $display("cadence: reset both domains, beats in phase 0 of every window");
   directed_start(0);
   directed_poll(8'h21, 8'h00, 8'h20, "TCXO1");
@@ -783,6 +786,50 @@ task automatic run_cadence;
   for (stream = 0; stream < 4; stream = stream + 1)
     if (directed_chip_count[stream] == 0)
       directed_error($sformatf("no points on chip%0d from the clamped fingers", stream));
+
+  // Clamp exactly one finger on each carrier, so that no other finger's flag can stand in for it
+  $display("cadence: delays one unit outside the range, last finger on carrier 0 and the one before on carrier 1");
+  start = directed_cycle;
+  boundary = (directed_cycle / 9216 + 1) * 9216;
+
+  // assign 130049 to the last finger of carrier 0
+  ring_write(4'd0, 8'h08, 8'h01);
+  ring_write(4'd0, 8'h09, 8'hFC);
+  ring_write(4'd0, 8'h16, 8'h80 | (FINGERS - 1));
+  repeat (8) @(negedge ring_clk);
+
+  // assign 767 to the finger before it on carrier 1
+  ring_write(4'd0, 8'h08, 8'hFF);
+  ring_write(4'd0, 8'h09, 8'h02);
+  ring_write(4'd0, 8'h0A, 8'h00);
+  ring_write(4'd0, 8'h16, 8'h90 | (FINGERS - 2));
+  repeat (8) @(negedge ring_clk);
+  if (directed_cycle > boundary - 200)
+    directed_error($sformatf("assignments written too late for the boundary in cycle %0d", boundary));
+
+  // check the alarm and the points of the new fingers
+  directed_wait_cycle(boundary + 60);
+  if (directed_alarm_find(start, boundary - 1, 1'b1) != DIRECTED_NEVER)
+    directed_error($sformatf("stat_alarm high before the boundary in cycle %0d", boundary));
+  rise = directed_alarm_find(boundary, boundary + 60, 1'b1);
+  if (rise == DIRECTED_NEVER)
+    directed_error("stat_alarm did not rise after the assignments at 130049 and 767");
+  else
+    $display("  stat_alarm rises in cycle %0d, %0d after the boundary", rise, rise - boundary);
+  for (stream = 0; stream < 4; stream = stream + 1)
+    counts[stream] = directed_chip_count[stream];
+  directed_wait_cycle(boundary + 60 + 8 * 36);
+  for (stream = 0; stream < 4; stream = stream + 1)
+    directed_expect_value(directed_chip_count[stream] - counts[stream], 16,
+                          $sformatf("points on chip%0d in eight frames with two fingers", stream));
+
+  // check and clear the flags carrier by carrier
+  directed_poll(8'h28, 8'h00, 8'h0F, "FLAGS1 after delays 130049 and 767");
+  directed_read_expect(8'h27, 8'h00, "FLAGS0 after delays 130049 and 767");
+  directed_clear_timed(8'h28, 8'h03, 1'b0);
+  directed_poll(8'h28, 8'h0F, 8'h0C, "FLAGS1 after W1C of carrier 0");
+  directed_clear_timed(8'h28, 8'h0C, 1'b1);
+  directed_poll(8'h28, 8'h0C, 8'h00, "FLAGS1 after W1C of carrier 1");
   $display("cadence: done at cycle %0d, %0d errors", directed_cycle, errors);
 endtask
 
