@@ -35,8 +35,11 @@ set_input_delay {*}$core -max 3.6 $east_inputs
 set_input_delay {*}$core -min 0.0 $east_inputs
 
 # Give the partition the larger share of the synchronized reset, because its own reset tree spans the whole strip.
+# The reset leaves a register of the top through its test-mode mux and a buffer, so it never arrives sooner
+# than 0.25 ns after the clock. With 0 ns, hold repair put a 1.2 ns delay cell at the root of the tree for
+# the removal checks, and the clock-gate enables that the reset opens then missed setup by 0.87 ns.
 set_input_delay {*}$core -max 2.5 [get_ports rst_n]
-set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$core -min 0.25 [get_ports rst_n]
 
 # east outputs to the top's column
 set east_outputs [get_ports {chip_* rep_* pstat_*}]

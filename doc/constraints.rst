@@ -120,7 +120,7 @@ Every other data port is on the east edge, and every one of them is registered o
 
 The period is split evenly. Each side of the east edge is given 3.6 ns as the other side's delay, so the partition has 7.033 - 3.6 = 3.43 ns between its register and its pin, and the top has 3.6 ns for its register, its wire, the add and the setup.
 
-The synchronized reset ``rst_n`` is split differently, because the partition's reset tree reaches every flip-flop of the 2,600 um strip, while the top only carries one net from its synchronizer to the four east edges. The top's synchronizer, with its clock-to-output of about 0.45 ns and up to 1.8 mm of buffered wire, is given 2.5 ns. The partition's tree then has 7.033 - 2.5 = 4.53 ns, including the recovery time of about 0.35 ns. At the first placement, with only the placer's buffers, the tree took 3.8 ns.
+The synchronized reset ``rst_n`` is split differently, because the partition's reset tree reaches every flip-flop of the 2,600 um strip, while the top only carries one net from its synchronizer to the four east edges. The top's synchronizer, with its clock-to-output of about 0.45 ns and up to 1.8 mm of buffered wire, is given 2.5 ns. The partition's tree then has 7.033 - 2.5 = 4.53 ns, including the recovery time of about 0.35 ns. At the first placement, with only the placer's buffers, the tree took 3.8 ns. The reset's minimum delay is 0.25 ns, not 0, because it leaves a register of the top through the test-mode mux and a buffer, which take more than that at the fast corner. With 0 ns, the second routed partition's hold repair put a 1.2 ns delay cell at the root of the reset tree to meet the removal checks, and the clock-gate enables that the reset opens then missed setup by 0.87 ns.
 
 Scan chains
 ~~~~~~~~~~~
@@ -135,7 +135,7 @@ In ``shift`` the period is 50 ns and the top gives each of its ports 20 ns. The 
 Minimum delays
 ~~~~~~~~~~~~~~
 
-Every minimum delay is 0 ns. A partition input then holds for its own hold time after the partition's clock, and an output changes no earlier than the clock edge, so a path across the edge is safe for hold whatever the top adds to it.
+Every minimum delay but the reset's is 0 ns. A partition input then holds for its own hold time after the partition's clock, and an output changes no earlier than the clock edge, so a path across the edge is safe for hold whatever the top adds to it.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ Every minimum delay is 0 ns. A partition input then holds for its own hold time 
      - 0, 30 ns
    * - ``rst_n``
      - in
-     - 0, 2.5 ns
+     - 0.25, 2.5 ns
      - 0, 30 ns
    * - ``rot_word``, ``tim_*``, ``cfg_*``, ``scan_en``, ``test_mode``
      - in

@@ -47,7 +47,7 @@ output_ns = [0.0, 3.6]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 2.5]
+input_ns = [0.25, 2.5]
 
 # scan chains, from one partition straight to the next
 [[timing.port]]
