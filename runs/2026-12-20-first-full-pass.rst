@@ -136,10 +136,10 @@ The project's own checks ran on the same netlists. ``scripts/scan_shift_sim`` sh
 .. code-block:: text
 
    flat_timing: FAIL setup slack -0.461 ns at the slow corner
-   Endpoint: u_stream3/u_nco.phase_even[4]_reg (recovery, from u_core_reset.synchronized_rst_n_reg)
+   Endpoint: u_stream2/u_derotator.shifted_q_odd[1]_reg (from u_stream2/sine_odd[2]_reg)
    flat_timing: FAIL hold slack -0.018 ns at the fast corner
    Endpoint: mirror[56]_reg (removal, from u_ring_reset.synchronized_rst_n_reg)
 
-The core reset reaches the far partitions' flops later than the budget that the partition's timing view assumed, which only a flat session shows. Both misses are listed in ``signoff/pending``.
+The setup miss is the partition's own derotator path, seen through the top's clock tree. The report lists the asynchronous group first, and its worst path, the core reset's recovery into ``u_stream3``'s NCO, met with 2.07 ns. An earlier reading of this record took that first path for the worst. Both misses are listed in ``signoff/pending``.
 
 Not run in this pass: the stricter antenna deck on the top's GDS, and timing of the partition's views in ``shift``.
