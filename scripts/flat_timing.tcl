@@ -17,7 +17,9 @@ proc need_file {path what} {
 }
 
 set corner [setting CORNER slow]
-set kit [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
+# The flow's platform views, which the flow, the partition's timing views and sign-off all read. The kit's
+# own libs.ref copy is a later revision (0.1.4 against 0.1.3) whose cells are about 5% slower.
+set kit [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 set partitions {u_stream0 u_stream1 u_stream2 u_stream3}
 
@@ -75,8 +77,8 @@ set extra_sdc [setting EXTRA_SDC ""]
 if {$extra_sdc ne ""} { need_file $extra_sdc "extra constraints" }
 
 # Liberty of the cells and the SRAM at this corner
-read_liberty [need_file $kit/sg13g2_stdcell/lib/$cell_lib.lib "cell Liberty"]
-read_liberty [need_file $kit/sg13g2_sram/lib/$sram_lib.lib "SRAM Liberty"]
+read_liberty [need_file $kit/$cell_lib.lib "cell Liberty"]
+read_liberty [need_file $kit/$sram_lib.lib "SRAM Liberty"]
 
 # both netlists, linked flat
 read_verilog $stream_netlist
