@@ -8,11 +8,6 @@ synth = "build/otaru_afc/synth.v"
 odb = "build/otaru_afc/final.odb"
 gds = "build/otaru_afc/final.gds"
 
-# The kit's main rules, as at a release. The extra rules took 56 minutes of the partition's 62-minute run
-# on the first pass, where they found nothing, and grow with the die.
-[decks]
-extra_rules = false
-
 # modes
 [[mode]]
 name = "func"
@@ -58,7 +53,7 @@ reason = "held without reset while the request is raised, and read only once the
 
 # scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_stream*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_stream0/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow replaces flip-flops by scan flip-flops and stitches the chains after placement, through the top's flops and then each partition's chain of the same number"
+reason = "the flow replaces flip-flops by scan flip-flops and stitches the chains after placement, through the top's flops and then each partition's chain of the same number; the RTL takes u_stream0's scan inputs from the ports, the layout from the top's last flop of each chain, and with scan_en at 0 the partition ignores them"
