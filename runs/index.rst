@@ -66,3 +66,33 @@ Each row is one flow run that decided something. The record beside it gives the 
      - 0 (one antenna net)
      - 147,491
      - `first full pass <2026-12-20-first-full-pass.rst>`_
+   * - second pass trial, first pass's RTL
+     - ``afc_stream``
+     - GDS, sign-off
+     - -0.353 in the flow and at sign-off
+     - -6.302
+     - +0.049 at sign-off
+     - 0
+     - 0
+     - 630,375
+     - `second full pass <2026-12-21-second-full-pass.rst>`_
+   * - second full pass
+     - ``afc_stream``
+     - GDS, sign-off
+     - +0.038 in the flow and at sign-off
+     - 0
+     - +0.097 (fast)
+     - 0
+     - 0
+     - 610,322
+     - `second full pass <2026-12-21-second-full-pass.rst>`_
+   * - second full pass
+     - ``otaru_afc``
+     - GDS, sign-off
+     - +0.295 in the flow and at sign-off
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0
+     - 152,417
+     - `second full pass <2026-12-21-second-full-pass.rst>`_
