@@ -22,12 +22,6 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
-# Keep the edges at the partitions' inputs sharp.
-# The partition's timing views are written without a driving cell, so their checks assume a sharp edge at
-# every input pin, and a slow edge from the top adds delay inside the partition that the top cannot see.
-# In the second full pass a sg13g2_buf_1 with a 1.1 ns edge into rst_n cost 0.43 ns inside u_stream0.
-set_max_transition 0.25 [get_pins -of_objects [get_cells {u_stream0 u_stream1 u_stream2 u_stream3}] -filter "direction == input"]
-
 # budgets count from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
