@@ -26,13 +26,14 @@ write_timing_model -library_name ${partition}_$corner -cell_name $partition $bui
 # Limit the edge at every input to what the view assumes
 # The view is written without a driving cell, so its checks hold for a sharp edge only. In the second full
 # pass a sg13g2_buf_1 of the top drove rst_n with a 1.1 ns edge, which cost 0.43 ns inside the partition
-# that the top could not see. A limit of 0.25 ns in the view makes the top's repair keep its edges sharp,
-# and sign-off holds the top to it.
+# that the top could not see. A limit of 0.4 ns in the view makes the top's repair keep its edges sharp,
+# and sign-off holds the top to it. The partition's rst_n loads 0.17 pF, which no cell drives at the slow
+# corner in under 0.28 ns, so 0.25 ns cannot be met there.
 set path $build_dir/${partition}_$corner.lib
 set stream [open $path]
 set text [read $stream]
 close $stream
-set limited [regsub -all -line {^(\s*)direction : input;$} $text "\\1direction : input;\n\\1max_transition : 0.25;" text]
+set limited [regsub -all -line {^(\s*)direction : input;$} $text "\\1direction : input;\n\\1max_transition : 0.4;" text]
 if {$limited == 0} { fail "the view of $corner has no input pin to limit" }
 set stream [open $path w]
 puts -nonewline $stream $text
