@@ -104,7 +104,7 @@ Every exception in the SDCs has its reason in a comment right above it.
 Partition budgets
 -----------------
 
-The partition is timed on its own against budgets that are derived from the top's. The top is then timed with the partition's views, so a budget is correct when the partition's share and the top's share of each path together fit in the period. Both shares count from the same mean clock arrival, which needs the top's tree to clock the partitions' registers together with its own.
+The partition is timed on its own against budgets that are derived from the top's. The top is then timed with the partition's views, so a budget is correct when the partition's share and the top's share of each path together fit in the period. Both shares count from the same mean clock arrival, which needs the top's tree to clock the partitions' registers together with its own. The views are written without a driving cell, so their checks hold for a sharp edge at each input, and they limit every input's edge to 0.4 ns so that the top's repair keeps its edges sharp. A 1.1 ns edge into ``rst_n`` cost 0.43 ns inside the partition in the second full pass, which only flat timing showed.
 
 The time available on every functional path is the period less the setup uncertainty, 7.233 - 0.2 = 7.033 ns.
 

@@ -153,7 +153,18 @@ DRC ran the kit's main rules, as a release does. The extra rules took 56 of the 
 Top
 ---
 
-The top's outline followed from the new partition: 3,332.64 by 2,082.78 um (1.60:1), channels of 20.16 um and an east column of 139.2 um.
+The top's outline followed from the new partition: 3,332.64 by 2,082.78 um (1.60:1), channels of 20.16 um and an east column of 139.2 um. The top was built twice on the same partition. The first build met timing in the flow (+0.295 ns setup, +0.100 ns hold) and at sign-off, but flat timing then missed setup by 0.089 ns:
+
+.. code-block:: text
+
+   0.418    3.876 ^ u_core_reset.synchronized_rst_n_reg/Q (sg13g2_sdfrbpq_1)
+   1.099    5.942 ^ fanout2810/X (sg13g2_buf_1)
+   0.706    6.648 ^ u_stream0/fanout7027/X (sg13g2_buf_8)
+   ...
+   0.005    8.854 v u_stream0/u_finger_timing.finger[4].u_position_gate.u_gate/GATE
+            -0.089   slack (VIOLATED)
+
+The partition's first buffer took 0.71 ns behind the top's 1.1 ns edge, against 0.28 ns in the partition's own timing, and the view, written without a driving cell, gives ``rst_n`` a constant setup time of 1.41 ns whatever the edge. The top's own run therefore saw this path at about +0.58 ns. The views now limit every input's edge to 0.4 ns (0.25 ns could not be met: ``rst_n`` loads 0.17 pF, and the repair stopped with RSZ-0090), so the top's repair drives the partitions' inputs with sharp edges and sign-off holds it to them. The second build:
 
 .. list-table::
    :header-rows: 1
@@ -166,67 +177,65 @@ The top's outline followed from the new partition: 3,332.64 by 2,082.78 um (1.60
      - overflow
      - router violations
    * - place (ideal clock)
-     - 0.052 / 0
-     - 0.222
+     - 0.616 / 0
+     - 0.291
      -
      -
      -
      -
    * - clock tree
-     - 0.113 / 0
-     - 0.271
-     - 2.782
-     - 0.090
+     - 0.164 / 0
+     - 0.318
+     - 2.760
+     - 0.100
      -
      -
    * - global route
-     - 0.056 / 0
-     - 0.213
-     - 2.843
-     - 0.046
+     - 0.075 / 0
+     - 0.122
+     - 2.846
+     - 0.032
      - 0
      -
    * - routed, extracted, before repair
-     - 0.291 / 0
-     - 0.233
-     - 2.839
-     - 0.070
+     - 0.351 / 0
+     - 0.158
+     - 2.868
+     - 0.062
      - 0
      - 0
    * - finish, extracted
-     - 0.295 / 0
-     - 0.351
-     - 2.838
-     - 0.100
+     - 0.351 / 0
+     - 0.292
+     - 2.868
+     - 0.101
      - 0
      - 0, no antenna net
 
-Detailed routing took 24 minutes and the repair stage 3, with 21 nets routed again. No clock net of the top needed splitting this time. ``tcxo_word[6]``, which kept an antenna ratio of 278 after the first pass's single repair round, passes.
+Detailed routing took 26 minutes and the repair stage 4, with 4 nets routed again. No clock net of the top needed splitting. ``tcxo_word[6]``, which kept an antenna ratio of 278 after the first pass's single repair round, passes. The worst edge at a partition input is now 0.294 ns (``u_stream2/cfg_data[16]``).
 
-``signoff run signoff/otaru_afc.toml --record`` ran whole in 16 minutes. Setup (+0.295 ns), hold (+0.100 ns), recovery and removal, electrical (0 ports without a buffer, the mirror clock's fanout now within 8), clocks, IR (0.156%), antennas, DRC with all 862 rules (the partition taken from its own passing DRC), LVS, gate simulation, crossings, coverage (99.1% of lines, 96.4% of branches) and mutants (26 of 30, 19 of 20) passed. ``levels`` waits for the partition's ``rtl``. ``equiv`` and ``rtl`` stopped at once:
+``signoff run signoff/otaru_afc.toml --record`` ran whole in 16 minutes and ended SIGNOFF OPEN: 28 checks passed, among them setup (+0.351 ns), hold (+0.101 ns), electrical, clocks, IR (0.148%), antennas, DRC with all 862 rules (the partition taken from its own passing DRC), LVS, gate simulation, equivalence, ``rtl``, crossings, coverage (99.1% of lines, 96.4% of branches) and mutants (26 of 30, 19 of 20). ``levels`` waits for the partition's ``rtl``. On the first build, ``equiv`` and ``rtl`` had stopped at once:
 
 .. code-block:: text
 
    error run: [[inserted]] ports: u_stream*/scan_in* matches no port of the final netlist
 
-That entry had tried to list the partitions' scan inputs, which the stitching rewires, as inserted ports. The RTL feeds ``u_stream0``'s scan inputs from the top's ports, and the layout from the top's last flop of each chain. With scan enable at 0 the partition ignores them, so the configuration now holds them at 0 for the comparison. A run of ``equiv`` and ``rtl`` alone on the same layout then passed both.
+That entry had tried to list the partitions' scan inputs, which the stitching rewires, as inserted ports. The RTL feeds ``u_stream0``'s scan inputs from the top's ports, and the layout from the top's last flop of each chain. With scan enable at 0 the partition ignores them, so the configuration now holds them at 0 for the comparison, and both checks pass.
 
 Own checks
 ----------
 
-``make checks`` ran on the pass's final netlists and sign-off's parasitics:
+``make checks`` ran on the pass's final netlists and sign-off's parasitics, after the second top build:
 
 .. code-block:: text
 
    four_state: 9800 cycles, 139254 samples checked, 0 unknown bits
    latency: PASS, read to east edge 10 <= 10, write availability 8 <= 8
+   flat_timing: PASS setup slack 0.038 ns at the slow corner
+   flat_timing: PASS hold slack 0.061 ns at the fast corner
    scan_shift: PASS, 8 chains with 4311 flops shift exactly their traced lengths
    scan_shift: PASS, 9 chains with 18228 flops shift exactly their traced lengths
-   flat_timing: FAIL setup slack -0.089 ns at the slow corner
-   flat_timing: PASS hold slack 0.053 ns at the fast corner
 
-Its first flat run read the cells' Liberty from the kit's ``libs.ref``, a later revision (0.1.4) than the flow's platform copy (0.1.3) that the flow, the partition's views and sign-off read, and its cells were about 5% slower. The derotator path of ``u_stream3`` that passed sign-off with +0.053 ns took 0.34 ns more there, and the run read -0.305 ns. The flat check now reads the platform's views, like the rest.
-
-The remaining flat miss runs from the top's core reset synchronizer through a ``sg13g2_buf_1`` fanout buffer of the top (1.10 ns) into the enable of ``u_stream0``'s finger 4 position clock gate, whose clock arrives 1.4 ns before the partition flops' mean. The partition's timing view gives ``rst_n`` a setup time of 1.41 ns, where this path needs about 2.1 ns from the pin, so the top's own run saw it as met. It stays in ``signoff/pending``.
+The first flat run, on the first top build, read the cells' Liberty from the kit's ``libs.ref``, a later revision (0.1.4) than the flow's platform copy (0.1.3) that the flow, the partition's views and sign-off read, and its cells were about 5% slower. A derotator path of ``u_stream3`` that passed sign-off with +0.053 ns took 0.34 ns more there, and the run read -0.305 ns. The flat check now reads the platform's views, like the rest, which gave the -0.089 ns above. ``scripts/flat_timing_run --expect-fail flat_timing_tight_clock`` still refuses its bad case (-3.508 ns).
 
 Not checked in this pass: the partition's extra DRC rules, and the stricter antenna deck on either GDS.

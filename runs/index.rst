@@ -86,13 +86,23 @@ Each row is one flow run that decided something. The record beside it gives the 
      - 0
      - 610,322
      - `second full pass <2026-12-21-second-full-pass.rst>`_
-   * - second full pass
+   * - second full pass, first top build
      - ``otaru_afc``
-     - GDS, sign-off
-     - +0.295 in the flow and at sign-off
-     - 0
+     - GDS, sign-off, flat timing
+     - +0.295 in the flow and at sign-off, -0.089 flat
+     - 0, -0.126 flat
      - +0.100 (fast)
      - 0
      - 0
      - 152,417
+     - `second full pass <2026-12-21-second-full-pass.rst>`_
+   * - second full pass
+     - ``otaru_afc``
+     - GDS, sign-off, flat timing
+     - +0.351 in the flow and at sign-off, +0.038 flat
+     - 0
+     - +0.101 (fast), +0.061 flat
+     - 0
+     - 0
+     - 155,414
      - `second full pass <2026-12-21-second-full-pass.rst>`_
