@@ -15,7 +15,7 @@ make signoff            # both levels to GDS, then sign-off of each and the furt
 
 Every target runs the stages it needs. `make route-stream` and `make route-top` stop after detailed routing. A stage runs again only when the hash of its inputs differs from the one in its stamp (`build/<level>/<stage>.stamp`): its script, the shared set-up, the previous stage's output, the constraints, the kit's views and its settings. File dates play no part, because the build folder outlives the checkout. A stage that fails leaves no stamp and stops `make` with the stage's own `FAIL:` line. Each stage writes its log to `build/<level>/<stage>.log`.
 
-Every OpenROAD run uses `THREADS` threads, 4 by default, so that repeated runs give the same database. You can set `THREADS` on the command line, and the stages then run again. Keep at most two runs side by side on a shared machine.
+Every OpenROAD run uses `THREADS` threads, 4 by default, so that repeated runs give the same database. You can set `THREADS` on the command line, and the stages then run again, so give every `make` of one build the same value (the second full pass used 6). Keep at most two runs side by side on a shared machine.
 
 ## Stages
 
@@ -32,7 +32,7 @@ Every OpenROAD run uses `THREADS` threads, 4 by default, so that repeated runs g
 | extract | `extract.tcl` | `route_<corner>.spef` | extracts the routed wires with the kit's rules and writes one SPEF for each corner |
 | repair | `repair.tcl` | `repair.odb` | times the extracted wires at both corners, repairs load, slew, setup (by sizing) and hold, routes the touched nets again and repairs their antennas |
 | finish | `finish.tcl`, `stream.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final_<corner>.spef`, `final.gds`, `final.png` | places fill, writes the final views, extracts the wires and reports both corners, and streams the GDS |
-| abstract | `abstract.tcl` | `afc_stream.lef`, `afc_stream_<corner>.lib` | writes the partition's abstract and one timing view for each corner, each corner in a session of its own, from the routed database and its extracted wires, without the SDC's port drivers and derates, which the top applies itself |
+| abstract | `abstract.tcl` | `afc_stream.lef`, `afc_stream_<corner>.lib` | writes the partition's abstract and one timing view for each corner, each corner in a session of its own, from the routed database and its extracted wires, without the SDC's port drivers and derates, which the top applies itself, and limits every input's edge in the views to 0.4 ns, since they assume a sharp one |
 
 `common.tcl` is sourced by every OpenROAD stage. It reads the kit, the SRAM and, at the top, the partition's views, and holds the checks and helpers that several stages share. With `CORNERS` set it loads each named corner, as the stages after placement do with `slow fast`. `corners.tcl` holds what those stages share: reading the SDC again once the tree is built, setup repair, and the reports at both corners.
 
