@@ -26,6 +26,8 @@ stream_views := $(stream_dir)/$(stream).lef $(foreach corner,slow typ fast,$(str
 kit_gds := $(kit)/gds/sg13g2_stdcell.gds $(kit)/gds/$(sram).gds
 kit_lefs := $(kit)/lef/sg13g2_tech.lef $(kit)/lef/sg13g2_stdcell.lef $(kit)/lef/$(sram).lef
 repair_settings := CORNERS='slow fast' SETUP_MARGIN=0.05 HOLD_MARGIN=0.1 CAP_MARGIN=20 SLEW_MARGIN=20
+# The partition repairs to a wider setup margin, for the kit update's 10% of wire capacitance that is yet to come
+stream_repair_settings := CORNERS='slow fast' SETUP_MARGIN=0.15 HOLD_MARGIN=0.1 CAP_MARGIN=20 SLEW_MARGIN=20
 stream_layers := ROUTING_LAYERS=Metal1-Metal5
 top_layers := ROUTING_LAYERS=Metal1-TopMetal1
 # Keep Metal1 for pin access, and leave Metal2 and Metal3 room for the detailed router. The top's east
@@ -88,13 +90,13 @@ stitch-stream: place-stream
 cts-stream: stitch-stream
 	@$(stage) $(stream) cts $(stream_dir)/cts.odb \
 		"flow/cts.tcl flow/common.tcl flow/corners.tcl $(stream_dir)/stitch.odb $(kit_views) $(corner_views) constraints/$(stream).func.sdc" \
-		"SDC=constraints/$(stream).func.sdc $(stream_layers) $(repair_settings)" \
+		"SDC=constraints/$(stream).func.sdc $(stream_layers) $(stream_repair_settings)" \
 		"$(openroad) flow/cts.tcl"
 
 route-stream: cts-stream
 	@$(stage) $(stream) route $(stream_dir)/route.odb \
 		"flow/route.tcl flow/common.tcl flow/corners.tcl $(stream_dir)/cts.odb $(kit_views) $(corner_views) constraints/$(stream).func.sdc" \
-		"SDC=constraints/$(stream).func.sdc $(stream_layers) $(stream_adjustments) $(repair_settings)" \
+		"SDC=constraints/$(stream).func.sdc $(stream_layers) $(stream_adjustments) $(stream_repair_settings)" \
 		"$(openroad) flow/route.tcl"
 
 extract-stream: route-stream
@@ -106,13 +108,13 @@ extract-stream: route-stream
 repair-stream: extract-stream
 	@$(stage) $(stream) repair $(stream_dir)/repair.odb \
 		"flow/repair.tcl flow/common.tcl flow/corners.tcl $(stream_dir)/route.odb $(stream_dir)/route_slow.spef $(stream_dir)/route_typ.spef $(stream_dir)/route_fast.spef $(kit_views) $(corner_views) constraints/$(stream).func.sdc" \
-		"SDC=constraints/$(stream).func.sdc $(stream_layers) $(repair_settings)" \
+		"SDC=constraints/$(stream).func.sdc $(stream_layers) $(stream_repair_settings)" \
 		"$(openroad) flow/repair.tcl"
 
 finish-stream: repair-stream
 	@$(stage) $(stream) finish "$(stream_dir)/final.odb $(stream_dir)/final.def $(stream_dir)/final.v $(stream_dir)/final.spef $(stream_dir)/final_slow.spef $(stream_dir)/final_typ.spef $(stream_dir)/final_fast.spef $(stream_dir)/final.gds $(stream_dir)/final.png" \
 		"flow/finish.tcl flow/common.tcl flow/corners.tcl flow/stream.py flow/route_picture.sh flow/route_picture.py $(stream_dir)/repair.odb $(kit_views) $(corner_views) $(kit_gds) constraints/$(stream).func.sdc" \
-		"SDC=constraints/$(stream).func.sdc $(stream_layers) $(repair_settings)" \
+		"SDC=constraints/$(stream).func.sdc $(stream_layers) $(stream_repair_settings)" \
 		"$(openroad) flow/finish.tcl \
 		&& klayout -zz -r flow/stream.py -rd layout=$(stream_dir)/final.def -rd top=$(stream) \
 			-rd lefs='$(kit_lefs)' -rd gds='$(kit_gds)' -rd out=$(stream_dir)/final.gds \

@@ -81,6 +81,26 @@ proc load_stage {stage} {
 
     # Keep the resizer off the kit's special cells, as the kit's own flow does
     set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}]
+
+    # Keep it off the cells that a kit update bans
+    if {[info exists ::env(BANNED_CELLS)]} {
+        set banned [read_list $::env(BANNED_CELLS)]
+        if {$banned eq {}} { fail "$::env(BANNED_CELLS) lists no cell" }
+        set_dont_use [get_lib_cells $banned]
+    }
+}
+
+# Read a list file, one name a line, without comments
+proc read_list {path} {
+    if {![file exists $path]} { fail "$path is missing" }
+    set stream [open $path]
+    set names {}
+    foreach line [split [read $stream] \n] {
+        set line [string trim [regsub {#.*$} $line {}]]
+        if {$line ne {}} { lappend names $line }
+    }
+    close $stream
+    return $names
 }
 
 # Run a script and copy what it prints to a file
@@ -104,6 +124,18 @@ proc read_constraints {path} {
     record_check "constraints name existing objects" [regexp -all -line -inline {^.*(not found|no valid objects).*$} $text]
 }
 
+# Per-layer wire RC for estimates, the kit's or an updated copy
+proc layer_rc_file {} {
+    if {[info exists ::env(LAYER_RC)]} { return $::env(LAYER_RC) }
+    return $::kit/setRC.tcl
+}
+
+# Extraction rules, the kit's or an updated copy
+proc extraction_rules {} {
+    if {[info exists ::env(EXTRACTION_RULES)]} { return $::env(EXTRACTION_RULES) }
+    return $::kit/rcx_patterns.rules
+}
+
 # Wire capacitance of each corner against the kit's nominal extraction
 # Sign-off extracts once with the kit's rules and reads 12% more capacitance at the slow corner and 12%
 # less at the fast one, with resistance unchanged. The first routed partition missed setup by 0.145 ns at
@@ -112,7 +144,7 @@ array set capacitance_factor {slow 1.12 typ 1.0 fast 0.88}
 
 # Apply the kit's wire parasitics, scaled for each corner, and the derates for on-chip variation
 proc set_parasitics_and_derates {} {
-    set stream [open $::kit/setRC.tcl]
+    set stream [open [layer_rc_file]]
     set lines [split [read $stream] \n]
     close $stream
     foreach name $::corners {

@@ -117,7 +117,7 @@ proc report_corners {path} {
 # Extraction drops the router's patches from the database, so the caller writes its database first.
 proc write_corner_spefs {name} {
     define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+    extract_parasitics -ext_model_file [extraction_rules]
     set nominal $::build_dir/$name.spef
     write_spef $nominal
     set stream [open $nominal]

@@ -32,7 +32,25 @@ global_route -start_incremental
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -verbose
+
+# Hold the cells that the repair left alone in place while the new and resized ones are legalized
+# An ECO must leave the frozen placement as it was, and the legalizer otherwise shifts neighbours too.
+set locked {}
+if {[info exists ::env(LOCK_UNCHANGED)]} {
+    set current [cell_states]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [dict get $current $name]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    puts "repair: [llength $locked] unchanged cells held in place"
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 set problems {}
 if {[catch {check_placement -verbose} message]} { lappend problems $message }
 record_check "placement legal after repair" $problems

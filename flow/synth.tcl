@@ -27,6 +27,12 @@ foreach module [split $::env(BLACKBOXES)] {
 read_slang {*}$slang_args {*}[lsort [glob $rtl_dir/*.v]]
 hierarchy -check -top $top
 
+# Keep every register of the RTL apart
+# Merged registers (bank 1's write data with bank 0's, pipeline copies of a finger number in two units)
+# leave RTL registers without a partner in the netlist, and the register comparison then fails on all
+# that they feed.
+setattr -set keep 1 {t:$*dff*}
+
 # Run the generic passes and flatten
 synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
@@ -38,6 +44,14 @@ yosys rename -wire -suffix _reg {t:$_*DFF*}
 # Map flops to cells that have a scan twin
 # The kit's dfrbp_2 is kept out, as in the kit's own flow.
 set dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_antennanp sg13g2_dlygate4sd*}
+if {[info exists ::env(BANNED_CELLS)]} {
+    set stream [open $::env(BANNED_CELLS)]
+    foreach line [split [read $stream] \n] {
+        set line [string trim [regsub {#.*$} $line {}]]
+        if {$line ne {}} { lappend dont_use $line }
+    }
+    close $stream
+}
 set dont_use_args {}
 foreach cell $dont_use {
     lappend dont_use_args -dont_use $cell

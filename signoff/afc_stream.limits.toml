@@ -23,3 +23,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 50.0                 # 20 MHz
 uncertainty_ns = [0.05, 0.2]
+
+# outline at RTL freeze: 3,133.44 by 495.18 um, the core that holds 52% utilization with margins
+[[goal]]
+figure = "die_area_um2"
+min = 1536000.0
+max = 1551700.0

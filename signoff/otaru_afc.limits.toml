@@ -92,3 +92,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_prompt_chips_per_chip"
 min = 8.0
+
+# outline at RTL freeze: 3,332.64 by 2,082.78 um (1.60:1), four partitions with channels of 20.16 um and the east column
+[[goal]]
+figure = "die_area_um2"
+min = 6871000.0
+max = 6941300.0
