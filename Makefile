@@ -226,6 +226,10 @@ checks-cases:
 	scripts/latency_probe --expect-fail latency_extra_stage
 	scripts/flat_timing_run --expect-fail flat_timing_tight_clock
 	scripts/scan_shift_sim --level afc_stream --expect-fail scan_broken_chain
+	python3 flow/kit_update.py --expect-fail kit_update_no_topmetal1
+	python3 flow/kit_update.py --expect-fail kit_update_no_mux4
+	python3 flow/kit_update.py --out build/kit_update
+	scripts/banned_cells --expect-fail banned_cell_a221oi
 
 # Checks and generated test cases
 
