@@ -230,6 +230,7 @@ checks-cases:
 	python3 flow/kit_update.py --expect-fail kit_update_no_mux4
 	python3 flow/kit_update.py --out build/kit_update
 	scripts/banned_cells --expect-fail banned_cell_a221oi
+	scripts/pin_order --expect-fail pin_order_moved_pin
 
 # Checks and generated test cases
 
@@ -246,3 +247,7 @@ clean-stream:
 
 clean-top:
 	rm -rf $(top_dir)/*.odb $(top_dir)/*.stamp
+
+# Hand-off views
+
+include flow/handoff.mk

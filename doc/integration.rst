@@ -1,12 +1,175 @@
-Otaru-AFC integration notes
+Otaru-AFC integration guide
 ===========================
 
-Otaru-AFC is delivered as one hard block, ``otaru_afc``, that holds four placed copies of the partition ``afc_stream``. You connect it to the front end on its west edge, to the combiner on its east edge, to the TCXO and the status logic on its north edge, and to the register ring and scan on its south edge. Ports and registers are defined in the interface document, and the arithmetic in the specification.
+Otaru-AFC is delivered as one hard block, ``otaru_afc``, that holds four placed copies of the partition ``afc_stream``. It is 3,332.64 by 2,082.78 um. You connect it to the front end on its west edge, to the combiner on its east edge, to the TCXO and the status logic on its north edge, and to the register ring and scan on its south edge. Its signals are routed on Metal1 to TopMetal1, and your chip grid joins it on TopMetal2. Ports and registers are defined in the interface document (*Otaru-AFC interface*), and the arithmetic in the specification.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels, once from the frozen databases and once from the databases of the kit-update ECO, into ``build/handoff/<database>/<level>/``. ``make handoff-frozen`` and ``make handoff-eco`` write one half each. The databases are only read, and the run fails if any input is missing or if a pin order differs from the committed one (section *Pin order*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - ``otaru_afc``
+     - ``afc_stream``
+   * - frozen
+     - ``build/handoff/frozen/otaru_afc/``
+     - ``build/handoff/frozen/afc_stream/``
+   * - ECO
+     - ``build/handoff/eco/otaru_afc/``
+     - ``build/handoff/eco/afc_stream/``
+
+Every folder holds the same set of files, named after its level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``<level>.gds``
+     - the layout. The top's holds the partition's layout and the kit's cells and SRAM, so you need no other GDS.
+   * - ``<level>.lef``
+     - the abstract: outline, pins, and an obstruction over the die on every layer that the level uses
+   * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
+     - timing views in ``func`` mode at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C
+   * - ``<level>.v``
+     - the routed netlist. The top's instantiates ``afc_stream`` four times as a black box.
+   * - ``<level>_slow.spef``, ``<level>_typ.spef``, ``<level>_fast.spef``
+     - the level's own extracted wires, from one extraction whose capacitance unit is scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off reads it
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - the constraints of the two modes, as the level was built and signed off with them
+   * - ``<level>.pins``
+     - the pin order of this database
+   * - ``MANIFEST``
+     - every file with its size in bytes and its SHA-256, the die, and the extent of the layout
+
+You place and time ``otaru_afc``. The partition's views are needed only to time the top from its netlist, where they stand for ``u_stream0`` to ``u_stream3``. The top's LEF and Liberty views are written from its routed database with the partition's views of the same database. The partition's are the views that the flow writes for the top.
+
+The timing views are written one corner per session, from the routed database and that corner's SPEF, without the SDC's driving cells and without derates. Their arcs assume a sharp edge at each input, and you apply your own derates to them. The SRAM's fast view is characterized at -55 C, which the fast views of both levels inherit.
+
+Pin order
+---------
+
+Every signal pin lies on the die's edge, 0.2 um wide and 0.72 um deep, centred 0.36 um inside the edge. Pins of the east and west edges are on Metal3 and those of the north and south edges on Metal2, on the routing tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer and pitch
+     - order
+   * - north
+     - 20
+     - Metal2, 4.8 um
+     - ``core_rst_n``, ``core_clk``, ``stat_alarm``, ``stat_hold``, ``stat_window``, ``tcxo_load``, ``tcxo_word[0]`` to ``tcxo_word[13]``, west to east, centred over the east column of top logic
+   * - east
+     - 100
+     - Metal3, 2.52 um
+     - for each stream, level with the middle of its partition: ``chip{s}_valid``, ``chip{s}_finger[0]`` to ``[3]``, ``chip{s}_i[0]`` to ``[9]``, ``chip{s}_q[0]`` to ``[9]``, south to north. Stream 3 is the southernmost.
+   * - south
+     - 40
+     - Metal2, 4.8 um
+     - ``scan_in[0]`` to ``[8]``, ``scan_out[0]`` to ``[8]``, ``scan_en``, ``test_mode``, ``ring_rst_n``, ``ring_clk``, ``ring_in_frame``, ``ring_in_data[0]`` to ``[7]``, ``ring_out_frame``, ``ring_out_data[0]`` to ``[7]``, west to east, ending at the east edge of the column
+   * - west
+     - 132
+     - Metal3, 2.52 um
+     - for each stream, level with its partition's own sample pins: ``smp{s}_valid``, ``smp{s}_data[0]`` to ``[31]``, south to north
+
+The exact positions are in ``<level>.pins``, which ``scripts/pin_order`` writes from a database. The file gives the level and the die, then each edge with its pins in order (north and south edges west to east, east and west edges south to north), each as its edge, its index along the edge, its centre's position along the edge in um, its layer and its name. The supply shapes follow as boxes in um.
+
+.. code-block:: text
+
+   level otaru_afc
+   die 3332.640 2082.780
+
+   # north edge, west to east
+   north       1     3197.280  Metal2    core_rst_n
+   north       2     3202.080  Metal2    core_clk
+
+The team's pin order of each level is committed as ``pins/otaru_afc.pins`` and ``pins/afc_stream.pins``. ``make handoff`` compares the pin order of every database with it and fails on any difference, and the floorplan check in continuous integration compares the placed partition with it. The frozen and the ECO databases therefore have the same pins. You can compare a database yourself with ``scripts/pin_order DATABASE --against -``.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its TopMetal2 straps, which run east-west across the die and are 4.0 um wide on a 60 um pitch, so that ``VSS`` and ``VDD`` alternate every 30 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - full-width straps
+     - centres (um from the south edge)
+   * - ``VSS``
+     - 35
+     - 10 + 60n, n = 0 to 34
+   * - ``VDD``
+     - 35
+     - 40 + 60n, n = 0 to 34
+
+Seven more straps, shorter or narrower, lie in the channels between the partitions and in the north and south margins. They are listed with every other supply shape in ``otaru_afc.pins``. The Metal1 rails of the rows also end on the east and west edges and are part of the supply pins.
+
+Your grid joins the block on TopMetal2, where its straps meet the block's. Inside the block, TopMetal1 straps of 2.2 um on a 75.6 um pitch join the TopMetal2 straps to the Metal1 rails of the top's own area, and the partitions' supply pins are their TopMetal1 straps, which the TopMetal2 straps cross. The LEF obstructs TopMetal2 over the whole die, so nothing of yours can cross the block on TopMetal2 except where it meets the straps.
+
+The static IR drop limit of 3% per rail is shared as 2.0% in the partition and 1.0% at the top, since the drops add, and any drop in your grid up to the TopMetal2 straps adds to them as well. The measured drops are in the README's target table.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` must be 138.24 MHz, locked to the chip rate, since every cycle count in the design assumes 36 cycles per chip. ``ring_clk`` is 20 MHz at most and needs no relation to ``core_clk``. Both resets may be asserted at any time without a clock. Each is released inside the block through its own synchronizer, so you can release them in any order. After a core reset you must write the configuration again, because the core registers and every finger assignment are lost. ``STATUS.RESTARTED`` tells you that this is needed.
+
+Both clocks have their tree inside the block, and the tree of ``core_clk`` clocks the partitions' registers together with the top's. Each Liberty view gives the insertion delay of ``core_clk`` and ``ring_clk`` as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The port budgets below count from the mean clock arrival at the block's own registers, so your clock tree must balance that insertion delay against the registers that talk to the block.
+
+The reset pins need no timing to a clock from you. The block bounds each of them to 7.0 ns from the pin to its synchronizer, or in test mode to every flip-flop, and has no hold requirement on them. The views carry setup arcs on ``core_rst_n`` and ``ring_rst_n`` that the tool derived from that bound. Declare the reset pins asynchronous in your own constraints, as the block's SDCs do.
+
+Port budgets
+------------
+
+The block was built and signed off with the budgets below for the outside world. An input budget is the time that your logic and wires may take before the pin, and an output budget the time that they need after it, both counted from the block's mean clock arrival. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func`` (min, max)
+     - ``shift`` (min, max)
+   * - ``smp{s}_*`` (west)
+     - ``core_clk``
+     - input 0, 3.3 ns
+     - input 0, 20 ns
+   * - ``chip{s}_*`` (east)
+     - ``core_clk``
+     - output 0, 3.6 ns
+     - output 0, 20 ns
+   * - ``tcxo_*``, ``stat_*`` (north)
+     - ``core_clk``
+     - output 0, 2.9 ns
+     - output 0, 20 ns
+   * - ``ring_in_*``, ``ring_out_*`` (south)
+     - ``ring_clk``
+     - 0, 20 ns
+     - 0, 20 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+     - ``core_clk``
+     - input 0, 3.3 ns
+     - input 0, 20 ns
+   * - ``scan_out[7:0]``
+     - ``core_clk``
+     - output 0, 3.6 ns
+     - output 0, 20 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - 0, 20 ns
+     - 0, 20 ns
+   * - ``core_rst_n``, ``ring_rst_n``
+     - none
+     - bounded inside, 7.0 ns
+     - bounded inside, 7.0 ns
+
+``core_clk`` has a period of 7.233 ns in ``func`` and 50 ns in ``shift``, and ``ring_clk`` 50 ns in both. Every clock has 0.2 ns of setup and 0.05 ns of hold uncertainty, and cell and net delays are derated by 5% early and late. The block assumed that ``sg13g2_buf_8`` drives each clock pin and ``sg13g2_buf_4`` every other input, and that every output drives 20 fF. Drive each input at least that hard and load each output no more. Every port but the clocks has a buffer at its pin, and every output but the scan outputs is driven by a flip-flop through it.
 
 Front end
 ---------
@@ -28,3 +191,29 @@ Software sequence
 5. Poll ``STATUS``, ``FLAGS0``, ``FLAGS1`` and ``RING_FLAGS``, and read ``TCXO``, ``ROT`` and ``FERR`` as needed.
 
 An assignment takes effect at the first symbol boundary of the local time base (every 9,216 cycles, 1,024 windows) after it lands, so the finger's record must describe the code state at the chip that its position reads in that frame. To know which boundary that is, read ``TIME0`` and ``TIME1`` before you stage the record. They give the window within the symbol period and the period number, as the last snapshot saw them, which is at most a few ring cycles old. The assignment applies at the first boundary after ``ASSIGN`` lands. Estimate when it lands by counting the frame and the eight idle ring cycles after it (about 9 windows at 20 MHz) for each write, and a margin for your own delays. If the sequence would end within the last 2 windows of a period or its first 5, aim one period later, because the top holds an assignment back around a boundary. Read ``TIME1`` again after ``ASSIGN`` if you need to confirm that the write landed in the period that you planned.
+
+Scan and test mode
+------------------
+
+Every flip-flop is a scan flip-flop. The top has nine chains between ``scan_in[k]`` and ``scan_out[k]`` on its south edge. Chain ``k`` (0 to 7) runs through the top's own ``core_clk`` flip-flops and then through chain ``k`` of ``u_stream0`` to ``u_stream3`` in that order. Chain 8 holds the ``ring_clk`` flip-flops, so no chain mixes clocks. The chain lengths are in the README's target table, and the order of the flip-flops in each level's ``scan_chains.rpt`` in its build folder.
+
+To shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 20 MHz at most, as the ``shift`` SDC times them. With ``test_mode`` high the reset pins act directly on every flip-flop, and both history banks of every partition are disabled, so shift and capture can neither write nor read them. The tester must hold the reset pins steady while the chains shift. The clock gates take ``scan_en`` as their test enable. In functional mode you must hold ``scan_en`` and ``test_mode`` at 0.
+
+Kit-update ECO
+--------------
+
+The ECO absorbs an update of the kit into the frozen layout of both levels. It replaces every cell that the update bans (``sg13g2_mux4_*``, ``sg13g2_ebufn_*``, ``sg13g2_einvn_*`` and ``sg13g2_a221oi_*``) and repairs timing for the updated wire capacitance, which is 10% higher on Metal1 to Metal5 and 6% higher on TopMetal1. Its SPEFs are extracted with the updated rules. It keeps the outline, the pins with their order and the clock tree, and it changes no function. The ECO is held to the frozen design's limits, so the clocks, port budgets, latencies and cycle numbers in this guide and in the interface document are the same for both databases.
+
+The ECO's views (``build/handoff/eco/``) are the ones that meet the updated kit. The frozen views can contain cells that it bans, as the second full pass did (70 ``sg13g2_a221oi_1`` in each partition and 29 in the top). The ECO's slack, IR drop and check results are not in this guide. They are recorded with its sign-off run in the run table and the README's target table.
+
+Known limitations
+-----------------
+
+* The design is not signed off. The status of each check and every measured figure are in the README (*Targets and results*), and the open items are listed in ``signoff/pending``.
+* The timing views describe ``func`` mode only. ``scan_en`` and ``test_mode`` carry no arcs, because the mode holds them at 0. To time scan shift, use the netlist and SPEF with the ``shift`` SDC.
+* The views' arcs assume a sharp edge at each input, because they are written without a driving cell. The partition's views limit every input's edge to 0.4 ns (a 1.1 ns edge on ``rst_n`` once cost 0.43 ns inside the partition, which only flat timing showed). The top's views have no such limit, and the block's own timing assumed the drivers given under *Port budgets*.
+* The Liberty views contain no power data, and they list ``VDD`` and ``VSS`` as plain input pins without timing.
+* The LEFs carry no antenna values. The top places a diode beside every partition input for this reason, and you should guard long wires into the block's inputs in the same way.
+* The top's rows and their supply vias sit on the die's edges, so its layout reaches beyond the LEF's outline. On the second full pass it reached 0.24 um past the west and east edges and 0.63 um past the south and north edges. The ``MANIFEST`` of each delivery gives the layout's extent against the die. Leave room for it when you place the block.
+* The LEF obstructs every routing layer over the whole die, so you cannot route over the block.
+* The SDCs take ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which belongs to the team's sign-off installation and is not delivered. You need it, or your own procedure of that name, to read them.

@@ -13,6 +13,7 @@ puts "floorplan: reading $path"
 read_db $path
 set block [ord::get_db_block]
 set failures 0
+source [file join [file dirname [info script]] pin_order.tcl]
 
 # read the open items that the project lists for this check
 set listed {}
@@ -168,6 +169,17 @@ result "pin sides" [expr {[llength $wrong] == 0}] "[llength $wrong] of $count po
 result "pin layers" [expr {[llength $high] == 0}] "[llength $high] ports above Metal5 [lrange $high 0 2]"
 set supply_layers [lsort -unique $supplies]
 result "supply pins" [expr {$supply_layers eq "TopMetal1"}] "[llength $supplies] supply pin shapes on [join $supply_layers {, }] (TopMetal1 straps)"
+
+# pin order: every pin where the committed order puts it
+set pins_file pins/[$block getName].pins
+if {![file exists $pins_file]} {
+    result "pin order" 0 "$pins_file is missing"
+} else {
+    set differences [pin_order_differences [read_pin_order $pins_file] [pin_order_lines $block]]
+    foreach difference [lrange $differences 0 4] { puts "floorplan:      $difference" }
+    result "pin order" [expr {[llength $differences] == 0}] \
+        "[llength $differences] differences from $pins_file, which the floorplan scripts follow"
+}
 
 # routing layers
 set top_level [$block getMaxRoutingLayer]
