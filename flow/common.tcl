@@ -163,12 +163,46 @@ proc set_parasitics_and_derates {} {
     set_timing_derate -late 1.05 -net_delay
 }
 
-# Give every tie load a tie cell of its own, ahead of remove_buffers
-# Flops without a reset tie RESET_B high, so one tie cell would otherwise drive thousands of pins.
+# Give every eight tie loads a tie cell of their own, ahead of remove_buffers
+# Flops without a reset tie RESET_B high, so one tie cell would otherwise drive thousands of pins. The
+# resizer gives each load its own tie cell, over 4,000 in the partition, where the fanout limit of 8 needs
+# an eighth of them. Loads are grouped in the order of their cells' names, which keeps the bits of a
+# register together.
 proc repair_ties {} {
+    set block [ord::get_db_block]
     foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
         set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
         repair_tie_fanout -separation 0 $library/$cell/$port
+
+        # Share each tie cell among up to eight loads
+        set ties {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $cell} continue
+            set net [[$inst findITerm $port] getNet]
+            if {$net eq "NULL"} continue
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+            }
+            if {[llength $loads] != 1} continue
+            lappend ties [list [[[lindex $loads 0] getInst] getName] $inst [lindex $loads 0]]
+        }
+        set ties [lsort -dictionary -index 0 $ties]
+        set removed 0
+        for {set first 0} {$first < [llength $ties]} {incr first 8} {
+            set keeper [lindex $ties $first 1]
+            set shared [[$keeper findITerm $port] getNet]
+            foreach entry [lrange $ties [expr {$first + 1}] [expr {$first + 7}]] {
+                lassign $entry name inst load
+                set net [$load getNet]
+                $load disconnect
+                $load connect $shared
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr removed
+            }
+        }
+        puts "repair_ties: [llength $ties] loads of $cell share [expr {[llength $ties] - $removed}] cells"
     }
 
     # Leave the new ties to the placer: those beside a placed macro came out placed
