@@ -36,7 +36,7 @@ top_layers := ROUTING_LAYERS=Metal1-TopMetal1
 stream_adjustments := LAYER_ADJUSTMENTS='Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15'
 top_adjustments := LAYER_ADJUSTMENTS='Metal1 0.8 Metal2 0.4 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15'
 
-.PHONY: all place gds signoff checks checks-cases stream top
+.PHONY: all place gds signoff checks checks-eco checks-cases stream top
 .PHONY: synth-stream floorplan-stream scan-stream pdn-stream place-stream stitch-stream cts-stream route-stream
 .PHONY: extract-stream repair-stream finish-stream abstract-stream
 .PHONY: synth-top floorplan-top scan-top pdn-top place-top stitch-top cts-top route-top extract-top repair-top finish-top
@@ -217,6 +217,19 @@ checks:
 	scripts/flat_timing_run || status=1; \
 	scripts/scan_shift_sim --level afc_stream --source build/afc_stream/final.v || status=1; \
 	scripts/scan_shift_sim --level otaru_afc --source build/otaru_afc/final.v --partition-source build/afc_stream/final.v || status=1; \
+	scripts/cell_census --database build/afc_stream/final.odb --synth build/afc_stream/synth.v || status=1; \
+	scripts/cell_census --database build/otaru_afc/final.odb --synth build/otaru_afc/synth.v || status=1; \
+	exit $$status
+
+# The same checks on the ECO databases; the latency probe reads only the RTL, which the ECO leaves alone
+checks-eco:
+	status=0; \
+	scripts/four_state_sim --eco || status=1; \
+	scripts/flat_timing_run --eco || status=1; \
+	scripts/scan_shift_sim --eco --level afc_stream || status=1; \
+	scripts/scan_shift_sim --eco --level otaru_afc || status=1; \
+	scripts/cell_census --database build/afc_stream_eco/final.odb --synth build/afc_stream/synth.v || status=1; \
+	scripts/cell_census --database build/otaru_afc_eco/final.odb --synth build/otaru_afc/synth.v || status=1; \
 	exit $$status
 
 # each own check refuses its bad case
@@ -231,6 +244,7 @@ checks-cases:
 	python3 flow/kit_update.py --out build/kit_update
 	scripts/banned_cells --expect-fail banned_cell_a221oi
 	scripts/pin_order --expect-fail pin_order_moved_pin
+	scripts/cell_census --database build/afc_stream/final.odb --expect-fail census_stray_cell
 
 # Checks and generated test cases
 

@@ -42,14 +42,18 @@ switch -- $corner {
 set report_dir [setting REPORT_DIR build/checks/flat_timing]
 file mkdir $report_dir
 
+# Read the levels from build/<level><suffix>, so that an ECO's folders (suffix _eco) stand in for the frozen ones
+set suffix [setting BUILD_SUFFIX ""]
+
 # Find one level's parasitics: the sign-off run's, else the flow's.
 proc find_spef {level} {
-    global spef_names
+    global spef_names suffix
+    set folder $level$suffix
     set tried {}
     foreach name $spef_names {
-        lappend tried build/signoff/$level/parasitics/$name.spef build/$level/final_$name.spef build/$level/$name.spef
+        lappend tried build/signoff/$folder/parasitics/$name.spef build/$folder/final_$name.spef build/$folder/$name.spef
     }
-    lappend tried build/$level/final.spef
+    lappend tried build/$folder/final.spef
     foreach path $tried {
         if {[file isfile $path]} { return $path }
     }
@@ -57,8 +61,8 @@ proc find_spef {level} {
 }
 
 # inputs
-set stream_netlist [need_file [setting STREAM_NETLIST build/afc_stream/final.v] "partition netlist"]
-set top_netlist [need_file [setting TOP_NETLIST build/otaru_afc/final.v] "top netlist"]
+set stream_netlist [need_file [setting STREAM_NETLIST build/afc_stream$suffix/final.v] "partition netlist"]
+set top_netlist [need_file [setting TOP_NETLIST build/otaru_afc$suffix/final.v] "top netlist"]
 set sdc [need_file [setting SDC constraints/otaru_afc.func.sdc] "constraints"]
 set parasitics [setting PARASITICS spef]
 if {$parasitics eq "spef"} {

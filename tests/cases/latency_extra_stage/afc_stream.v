@@ -80,7 +80,6 @@ module afc_stream #(
     wire        group_valid;
     wire [3:0]  group_finger;
     wire        group_load;
-    wire [1:0]  group_advance;
     wire [16:0] group_position;
     wire        clamp;
 
@@ -97,7 +96,6 @@ module afc_stream #(
     wire        event_valid;
     wire [3:0]  event_finger;
     wire        event_load;
-    wire [1:0]  event_advance;
 
     wire        bank0_read;
     wire        bank0_write;
@@ -222,7 +220,6 @@ module afc_stream #(
         .group_valid(group_valid),
         .group_finger(group_finger),
         .group_load(group_load),
-        .group_advance(group_advance),
         .group_position(group_position),
         .clamp(clamp)
     );
@@ -234,7 +231,6 @@ module afc_stream #(
         .group_valid(group_valid),
         .group_finger(group_finger),
         .group_load(group_load),
-        .group_advance(group_advance),
         .group_position(group_position),
         .read0(read0),
         .read1(read1),
@@ -248,8 +244,7 @@ module afc_stream #(
         .align_mu(align_mu),
         .event_valid(event_valid),
         .event_finger(event_finger),
-        .event_load(event_load),
-        .event_advance(event_advance)
+        .event_load(event_load)
     );
 
     // history
@@ -356,7 +351,6 @@ module afc_stream #(
         .group_valid(event_valid),
         .group_finger(event_finger),
         .group_load(event_load),
-        .group_advance(event_advance),
         .point_valid(point_valid),
         .point_kind(point_kind),
         .point_finger(point_finger),
