@@ -197,15 +197,24 @@ finish-top: repair-top
 			-rd lefs='$(kit_lefs) $(stream_dir)/$(stream).lef' -rd gds='$(kit_gds) $(stream_dir)/final.gds' -rd out=$(top_dir)/final.gds \
 		&& flow/route_picture.sh $(top_dir)/final.def $(top_dir)/final.png $(stream_dir)/$(stream).lef"
 
-# Sign-off, both levels from RTL to GDS, the partition first
+# Sign-off of both levels, frozen and after the kit-update ECO
 
 # Run every level and every own check even when one fails, then report the failure. Each level's
-# figures go to runs/signoff.csv, to be committed with the run.
+# figures go to runs/signoff.csv, to be committed with the run. The flat timing reads sign-off's
+# extracted wires, so each half's own checks wait for its sign-off runs.
 signoff: gds
 	status=0; \
-	signoff run signoff/$(stream).toml --record --out build/signoff/$(stream) || status=1; \
-	signoff run signoff/$(top).toml --record --out build/signoff/$(top) || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) eco || status=1; \
+	for config in $(stream) $(top); do \
+		signoff run signoff/$$config.toml --record --out build/signoff/$$config || status=1; \
+	done; \
+	$(MAKE) checks >build/checks_frozen.log 2>&1 & checks=$$!; \
+	for config in $(stream)_eco $(top)_eco; do \
+		signoff run signoff/$$config.toml --record --out build/signoff/$$config || status=1; \
+	done; \
+	$(MAKE) checks-eco || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks_frozen.log; \
 	exit $$status
 
 # Further checks
@@ -245,6 +254,8 @@ checks-cases:
 	scripts/banned_cells --expect-fail banned_cell_a221oi
 	scripts/pin_order --expect-fail pin_order_moved_pin
 	scripts/cell_census --database build/afc_stream/final.odb --expect-fail census_stray_cell
+	scripts/eco_compare --frozen build/afc_stream/final.odb --expect-fail eco_moved_cells
+	scripts/eco_compare --frozen build/afc_stream/final.odb --expect-fail eco_moved_pin
 
 # Checks and generated test cases
 
@@ -262,6 +273,7 @@ clean-stream:
 clean-top:
 	rm -rf $(top_dir)/*.odb $(top_dir)/*.stamp
 
-# Hand-off views
+# Kit-update ECO and hand-off views
 
+include flow/eco.mk
 include flow/handoff.mk

@@ -16,11 +16,16 @@ read_corner_spefs route
 report_corners $build_dir/repair_before.rpt
 write_summary $build_dir/repair_before_summary.rpt
 
-# Note each cell's master and place, to find the nets that the repair touches
+# Note each cell's master, place and nets, to find the nets that the repair touches
 proc cell_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
     }
     return $states
 }
@@ -30,7 +35,9 @@ set before [cell_states]
 # New and changed nets fall back to estimates from their global routes.
 global_route -start_incremental
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
+# Pin swaps are left out: on nets that keep their extracted wires they read better than they route, and
+# on the second full pass's partition they took a repair that read +0.101 ns to -0.159 ns once extracted.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -verbose
 
 # Hold the cells that the repair left alone in place while the new and resized ones are legalized
@@ -40,7 +47,8 @@ if {[info exists ::env(LOCK_UNCHANGED)]} {
     set current [cell_states]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [dict get $current $name]} continue
+        if {![dict exists $before $name]} continue
+        if {[lrange [dict get $before $name] 0 1] ne [lrange [dict get $current $name] 0 1]} continue
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -55,7 +63,7 @@ set problems {}
 if {[catch {check_placement -verbose} message]} { lappend problems $message }
 record_check "placement legal after repair" $problems
 
-# Strip the wires of every net whose cells were added, resized or moved, then route them again
+# Strip the wires of every net whose cells were added, resized, moved or reconnected, then route them again
 set after [cell_states]
 set touched {}
 dict for {name state} $after {

@@ -1,0 +1,337 @@
+# Kit-update ECO on the frozen routed database
+
+source flow/common.tcl
+source flow/corners.tcl
+
+load_stage frozen
+set check_report $build_dir/eco_checks.rpt
+file delete $check_report
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+read_constraints_after_tree
+set_parasitics_and_derates
+set block [ord::get_db_block]
+
+# Time the frozen wires as extracted with the kit's rules
+read_corner_spefs frozen
+write_summary $build_dir/eco_frozen.rpt
+
+# Sort the banned instances by class
+set banned [read_list $::env(BANNED_CELLS)]
+set classes {a221oi mux4 ebufn einvn}
+foreach class $classes { set found($class) {} }
+set unknown {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $banned} continue
+    if {![regexp {^sg13g2_([a-z0-9]+)_\d+$} $master -> class] || $class ni $classes} {
+        lappend unknown "[$inst getName] ($master)"
+        continue
+    }
+    lappend found($class) $inst
+}
+foreach class $classes {
+    puts "eco: [llength $found($class)] banned $class instances"
+}
+if {[llength $unknown]} {
+    fail "banned cells without a replacement rule: [join [lrange $unknown 0 9] {, }]"
+}
+
+# Refuse tri-state drivers
+# No allowed cell drives a shared bus, so these need a change of the netlist, not a swap.
+set tristate {}
+foreach class {ebufn einvn} {
+    foreach inst $found($class) { lappend tristate "[$inst getName] ([[$inst getMaster] getName])" }
+}
+if {[llength $tristate]} {
+    fail "[llength $tristate] tri-state cells have no same-function replacement: [join [lrange $tristate 0 9] {, }]"
+}
+
+# Refuse a replacement that the update bans too
+set replacements {sg13g2_a22oi_1 sg13g2_nor2b_1 sg13g2_a21o_1 sg13g2_a21oi_1 sg13g2_mux2_1}
+foreach master $replacements {
+    if {$master in $banned} { fail "replacement cell $master is banned too" }
+    if {[[ord::get_db] findMaster $master] eq "NULL"} { fail "replacement cell $master is not in the library" }
+}
+
+# Find the worst setup slack at each input of a cell, in ns
+proc input_slacks {inst} {
+    set slacks {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set slack [get_property [get_pins [$inst getName]/$pin] slack_max]
+        if {![string is double -strict $slack]} { set slack 1e30 }
+        dict set slacks $pin $slack
+    }
+    return $slacks
+}
+
+# Pick the pin with the least slack
+proc critical_pin {slacks} {
+    set worst {}
+    dict for {pin slack} $slacks {
+        if {$worst eq {} || $slack < [dict get $slacks $worst]} { set worst $pin }
+    }
+    return $worst
+}
+
+# Choose each a221oi's replacement by its critical input while the frozen timing is loaded
+# The pair keeps the critical input on one inverting stage, as in the a221oi. For C1 that is the nor2b's
+# A input behind an a22oi of the four AND inputs. For an AND pair it is the a21oi's A inputs behind an
+# a21o of the other pair and C1.
+set plans {}
+foreach inst $found(a221oi) {
+    set slacks [input_slacks $inst]
+    set pin [critical_pin $slacks]
+    switch -glob $pin {
+        C1 { set plan a22oi_nor2b }
+        A* { set plan a21o_a21oi_A }
+        B* { set plan a21o_a21oi_B }
+        default { fail "[$inst getName] has no critical input" }
+    }
+    lappend plans [list $inst $plan $pin [dict get $slacks $pin]]
+}
+foreach inst $found(mux4) {
+    lappend plans [list $inst mux2_tree {} {}]
+}
+
+# Note each cell's master and place, to count what the ECO changed
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+# Remove the fill, then note the frozen cells
+remove_fillers
+set before [cell_states]
+global_route -start_incremental
+
+# Make a cell at the old cell's place, with its orientation
+proc make_cell {name master old offset} {
+    set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    if {$cell eq "NULL"} { fail "cannot create cell $name" }
+    lassign [$old getLocation] x y
+    $cell setOrient [$old getOrient]
+    $cell setLocation [expr {$x + $offset}] $y
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+# Connect a new cell's pins, each to the net of an old pin or to a new net: {pin old_pin_or_net ...}
+proc connect_cell {cell old_nets connections} {
+    foreach {pin source} $connections {
+        set iterm [$cell findITerm $pin]
+        if {$iterm eq "NULL"} { fail "[[$cell getMaster] getName] has no pin $pin" }
+        set net [expr {[dict exists $old_nets $source] ? [dict get $old_nets $source] : $source}]
+        if {$net eq "NULL"} continue
+        $iterm connect $net
+    }
+}
+
+# List the net on each signal pin of the old cell
+proc pin_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+    return $nets
+}
+
+# Make a net for a new cell's output
+proc make_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    if {$net eq "NULL"} { fail "cannot create net $name" }
+    return $net
+}
+
+# Swap the banned cells
+set added {}
+set removed {}
+set choice_lines {}
+foreach plan $plans {
+    lassign $plan inst kind pin slack
+    set name [$inst getName]
+    set old_master [[$inst getMaster] getName]
+    set nets [pin_nets $inst]
+    switch $kind {
+        a22oi_nor2b {
+            set mid [make_net eco_${name}_n]
+            set a [make_cell eco_${name}_a sg13g2_a22oi_1 $inst 0]
+            set b [make_cell eco_${name}_b sg13g2_nor2b_1 $inst [[$a getMaster] getWidth]]
+            connect_cell $a $nets [list A1 A1 A2 A2 B1 B1 B2 B2 Y $mid]
+            connect_cell $b $nets [list A C1 B_N $mid Y Y]
+            set new [list $a $b]
+        }
+        a21o_a21oi_A {
+            set mid [make_net eco_${name}_n]
+            set a [make_cell eco_${name}_a sg13g2_a21o_1 $inst 0]
+            set b [make_cell eco_${name}_b sg13g2_a21oi_1 $inst [[$a getMaster] getWidth]]
+            connect_cell $a $nets [list A1 B1 A2 B2 B1 C1 X $mid]
+            connect_cell $b $nets [list A1 A1 A2 A2 B1 $mid Y Y]
+            set new [list $a $b]
+        }
+        a21o_a21oi_B {
+            set mid [make_net eco_${name}_n]
+            set a [make_cell eco_${name}_a sg13g2_a21o_1 $inst 0]
+            set b [make_cell eco_${name}_b sg13g2_a21oi_1 $inst [[$a getMaster] getWidth]]
+            connect_cell $a $nets [list A1 A1 A2 A2 B1 C1 X $mid]
+            connect_cell $b $nets [list A1 B1 A2 B2 B1 $mid Y Y]
+            set new [list $a $b]
+        }
+        mux2_tree {
+            set low [make_net eco_${name}_na]
+            set high [make_net eco_${name}_nb]
+            set width [[[ord::get_db] findMaster sg13g2_mux2_1] getWidth]
+            set a [make_cell eco_${name}_a sg13g2_mux2_1 $inst 0]
+            set b [make_cell eco_${name}_b sg13g2_mux2_1 $inst $width]
+            set c [make_cell eco_${name}_c sg13g2_mux2_1 $inst [expr {2 * $width}]]
+            connect_cell $a $nets [list A0 A0 A1 A1 S S0 X $low]
+            connect_cell $b $nets [list A0 A2 A1 A3 S S0 X $high]
+            connect_cell $c $nets [list A0 $low A1 $high S S1 X X]
+            set new [list $a $b $c]
+        }
+    }
+    odb::dbInst_destroy $inst
+    lappend removed $name
+    foreach cell $new { lappend added [$cell getName] }
+    lappend choice_lines [format "%-12s %-16s %-14s %-4s %s" $name $old_master $kind $pin $slack]
+}
+global_connect
+
+# Check the new cells' supplies
+set open {}
+foreach name $added {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL"} { lappend open "$name/[[$iterm getMTerm] getName] is open" }
+    }
+}
+record_check "new cells' supply pins connected" $open
+
+# Legalize the new cells with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getName] in $added || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+puts "eco: [llength $locked] cells held in place, [llength $added] new cells to legalize"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set problems {}
+if {[catch {check_placement -verbose} message]} { lappend problems $message }
+record_check "placement legal after the swap" $problems
+
+# Check that no frozen cell moved
+set after [cell_states]
+set moved {}
+dict for {name state} $before {
+    if {![dict exists $after $name] || [dict get $after $name] eq $state} continue
+    lappend moved $name
+}
+record_check "frozen cells unchanged" $moved
+
+# Strip the wires of every net on a new cell
+set touched {}
+foreach name $added {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [llength $removed] cells removed, [llength $added] added, [dict size $touched] nets to route"
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+
+# Find the nets on the pins that a router message names
+proc named_nets {message} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach word [regexp -all -inline {[^\s,;:()']+} $message] {
+        set word [string trimright $word .]
+        set net [$block findNet $word]
+        if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin]} {
+            if {$inst_name eq "PIN"} {
+                set bterm [$block findBTerm $pin]
+                if {$bterm ne "NULL"} { set net [$bterm getNet] }
+            } else {
+                set inst [$block findInst $inst_name]
+                if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} { set net [[$inst findITerm $pin] getNet] }
+            }
+        }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    }
+    return $nets
+}
+
+# Route the changed nets in detail
+# The detailed router can stop with DRT-1231 on a pin of a net that the ECO left alone. Its wires are then
+# stripped as well and the route is run once more.
+file delete $build_dir/eco_drc.rpt
+set route_options [list -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+if {[catch {detailed_route {*}$route_options} message]} {
+    set retry [named_nets $message]
+    if {![string match *DRT-1231* $message] && ![string match {*access point*} $message]} { fail "detailed_route: $message" }
+    if {![dict size $retry]} { fail "detailed_route: $message (no net found in the message)" }
+    puts "eco: detailed_route stopped on [join [dict keys $retry] {, }], routing those nets again"
+    global_route -start_incremental
+    dict for {name net} $retry {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        dict set touched $name $net
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_options
+}
+
+# Repair what antenna violations the new routes left
+set antenna_rounds 0
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    global_connect
+    detailed_route {*}$route_options
+    set antenna_rounds $round
+}
+report_to $build_dir/eco_antennas.rpt { check_antennas -verbose -report_violating_nets }
+set antenna_nets [check_antennas]
+
+# Count the router's violations
+set violations 0
+if {[file exists $build_dir/eco_drc.rpt]} {
+    set stream [open $build_dir/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+}
+puts "eco: $violations violations after detailed routing, $antenna_nets nets with antenna violations"
+
+# Write the swaps, one line per banned cell
+set stream [open $build_dir/eco_swaps.rpt w]
+puts $stream [format "%-12s %-16s %-14s %-4s %s" cell master replacement pin slack_ns]
+puts $stream [join $choice_lines \n]
+close $stream
+
+write_db $build_dir/route.odb
+
+# Write the ECO's figures
+# Slack is left to the extract and repair stages, since the new nets carry no parasitics here.
+set figures {}
+foreach class $classes { lappend figures banned_$class [llength $found($class)] }
+lappend figures cells_removed [llength $removed] cells_added [llength $added] \
+    nets_rerouted [dict size $touched] antenna_rounds $antenna_rounds \
+    drc_violations $violations antenna_nets $antenna_nets
+set area [area_figures]
+lappend figures cells [dict get $area cells] cell_area_um2 [format %.0f [dict get $area cell_area]]
+set stream [open $build_dir/eco.rpt w]
+foreach {name value} $figures {
+    puts $stream [format "%-26s %s" $name $value]
+}
+close $stream
+puts "summary: $figures"

@@ -21,8 +21,8 @@ Every OpenROAD run uses `THREADS` threads, 4 by default, so that repeated runs g
 
 | stage | script | output | what it does |
 | --- | --- | --- | --- |
-| synth | `synth.tcl` (Yosys) | `synth.v`, `synth_cells.rpt` | reads the RTL with `read_slang`, flattens it, maps flops to cells that have a scan twin and the logic for delay at the slow corner, counts cells with and without buffers |
-| floorplan | `floorplan_stream.tcl`, `floorplan_top.tcl` | `floorplan.odb` | sizes the outline, places the banks or the partitions, cuts the rows, sets the tracks and places the pins |
+| synth | `synth.tcl` (Yosys) | `synth.v`, `synth_cells.rpt` | reads the RTL with `read_slang`, keeps every register apart, flattens it, maps flops to cells that have a scan twin and the logic for delay at the slow corner, counts cells with and without buffers |
+| floorplan | `floorplan_stream.tcl`, `floorplan_top.tcl` | `floorplan.odb` | gives every eight constant loads a tie cell, sizes the outline, places the banks or the partitions, cuts the rows, sets the tracks and places the pins |
 | scan | `scan.tcl` | `scan.odb` | replaces every flop by its scan twin and stitches the chains between the scan ports in netlist order |
 | pdn | `pdn_stream.tcl`, `pdn_top.tcl` | `pdn.odb` | builds the power grid and checks every supply pin and both nets |
 | place | `place.tcl` | `place.odb`, `place.png` | checks constraints, macros and supplies, places the banks' capture registers at their pins, places, repairs and legalizes, and reports timing and area at the slow corner |
@@ -36,6 +36,8 @@ Every OpenROAD run uses `THREADS` threads, 4 by default, so that repeated runs g
 
 `common.tcl` is sourced by every OpenROAD stage. It reads the kit, the SRAM and, at the top, the partition's views, and holds the checks and helpers that several stages share. With `CORNERS` set it loads each named corner, as the stages after placement do with `slow fast`. `corners.tcl` holds what those stages share: reading the SDC again once the tree is built, setup repair, and the reports at both corners.
 
+Synthesis keeps every register of the RTL as its own flip-flop. Without that, it merged registers that hold equal values in different units (bank 1's write data with bank 0's, copies of a finger number in several pipelines), and sign-off's register comparison with the RTL found no partner for 94 of them.
+
 ## Scan chains
 
 The scan stage stitches the chains in netlist order, so that placement sees them. The stitch stage then orders them by location. In the partition, whose scan ports all lie on the east edge, chain k takes one of eight bands of equal count, runs west along the upper half of its band and comes back east along the lower half, so that its first and last flops lie near the pins. At the top, chain k runs from `scan_in[k]` on the south edge north through a strip of the east column to `u_stream0/scan_in[k]`, and chain 8 holds the `ring_clk` flops. Within each 20 um slice of its path a chain takes the nearest flop next. No chain mixes clocks, and none ends on a synchronizer's first stage.
@@ -46,7 +48,7 @@ The scan stage stitches the chains in netlist order, so that placement sees them
 
 The top's floorplan puts soft placement blockages over the channels between the partitions and the margins beside them, so that the top's logic stays in the east column. Without them the placer filled the channels' east ends, and the global route overflowed there. Port buffers and the partitions' diodes can still be legalized under the blockages.
 
-The tree is built with sink clusters of at most 8, because the kit's fanout limit of 8 also binds the clock nets. A clock net that still drives more than 8 pins afterwards gets one `sg13g2_buf_16` for every 8 of them, so that all its pins keep the same number of stages. The tree builder puts the clock gates on the macros' tree, and it clusters those as the registers. At the top the partitions' clock pins are sinks, balanced by the insertion delay that the partition's Liberty views give. Setup and hold are repaired at both corners after the tree, with 0.05 ns of setup and 0.1 ns of hold margin and 20% of margin on every load and slew limit, again at global route, and once more on the extracted wires of the routed database (the repair stage), which routes the nets that it touched again.
+The tree is built with sink clusters of at most 8, because the kit's fanout limit of 8 also binds the clock nets. A clock net that still drives more than 8 pins afterwards gets one `sg13g2_buf_16` for every 8 of them, so that all its pins keep the same number of stages. The tree builder puts the clock gates on the macros' tree, and it clusters those as the registers. At the top the partitions' clock pins are sinks, balanced by the insertion delay that the partition's Liberty views give. Setup and hold are repaired at both corners after the tree, with 0.05 ns of setup margin at the top and 0.15 ns in the partition, 0.1 ns of hold margin and 20% of margin on every load and slew limit, again at global route, and once more on the extracted wires of the routed database (the repair stage), which routes the nets that it touched again.
 
 Global routing leaves part of each layer free (`LAYER_ADJUSTMENTS` in the `Makefile`): 0.8 on Metal1, which serves pin access, 0.65 on Metal2 (0.4 at the top, whose narrow east column carries its wires north and south on Metal2 and Metal4), 0.5 on Metal3 and 0.15 above. A global route that overflows stops the stage before detailed routing and leaves `route_overflow.odb` and `route_congestion.rpt`. The partition routes signals on Metal1 to Metal5 and the top on Metal1 to TopMetal1. At the top an `sg13g2_antennanp` diode is placed beside every partition input and beside every gate that a partition drives, because the partition's abstract carries no antenna values.
 
