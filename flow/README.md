@@ -10,7 +10,9 @@ make place              # both levels, up to placement
 make finish-stream      # the partition, to its GDS
 make abstract-stream    # the partition's LEF and Liberty views, from its routed database
 make finish-top         # the top, after the partition's views
-make signoff            # both levels to GDS, then sign-off of each and the further checks
+make eco                # the kit update and the ECO of both levels, on the frozen databases
+make handoff            # the hand-off views of both levels, frozen and after the ECO
+make signoff            # both levels to GDS and through the ECO, then sign-off of all four and the further checks
 ```
 
 Every target runs the stages it needs. `make route-stream` and `make route-top` stop after detailed routing. A stage runs again only when the hash of its inputs differs from the one in its stamp (`build/<level>/<stage>.stamp`): its script, the shared set-up, the previous stage's output, the constraints, the kit's views and its settings. File dates play no part, because the build folder outlives the checkout. A stage that fails leaves no stamp and stops `make` with the stage's own `FAIL:` line. Each stage writes its log to `build/<level>/<stage>.log`.
@@ -30,7 +32,7 @@ Every OpenROAD run uses `THREADS` threads, 4 by default, so that repeated runs g
 | cts | `cts.tcl` | `cts.odb` | builds the clock tree, reads the SDC again with the tree built, and repairs setup and hold at the slow and fast corners |
 | route | `route.tcl` | `route.odb` | guards the partitions' pins with diodes (top), routes globally and stops on overflow, repairs timing and antennas, and routes in detail |
 | extract | `extract.tcl` | `route_<corner>.spef` | extracts the routed wires with the kit's rules and writes one SPEF for each corner |
-| repair | `repair.tcl` | `repair.odb` | times the extracted wires at both corners, repairs load, slew, setup (by sizing) and hold, routes the touched nets again and repairs their antennas |
+| repair | `repair.tcl` | `repair.odb` | times the extracted wires at both corners, repairs load, slew, setup (by sizing, without pin swaps, which read better on the old wires than they route) and hold, routes the nets of every added, resized, moved or reconnected cell again and repairs their antennas |
 | finish | `finish.tcl`, `stream.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final_<corner>.spef`, `final.gds`, `final.png` | places fill, writes the final views, extracts the wires and reports both corners, and streams the GDS |
 | abstract | `abstract.tcl` | `afc_stream.lef`, `afc_stream_<corner>.lib` | writes the partition's abstract and one timing view for each corner, each corner in a session of its own, from the routed database and its extracted wires, without the SDC's port drivers and derates, which the top applies itself, and limits every input's edge in the views to 0.4 ns, since they assume a sharp one |
 
@@ -86,6 +88,26 @@ Placement reports timing at the slow corner (1.08 V, 125 C) with 5% derates on c
 ## Wire parasitics
 
 Sign-off extracts the routed wires once with the kit's rules and reads them with 12% more capacitance at the slow corner and 12% less at the fast one. The flow scales the kit's per-layer estimates (`setRC.tcl`) by the same factors for each corner it loads, and writes its own extracted SPEF in the same way (`route_<corner>.spef`, `final_<corner>.spef`). On the first routed partition, the nominal estimates read setup at -0.026 ns where sign-off found -0.145 ns, and the scaled ones read -0.269 ns, so the scaled estimates are the safer side.
+
+## Kit-update ECO
+
+The kit update bans the four-input multiplexer, the tri-state buffer and inverter and the 2-2-1 AND-OR-invert at every drive strength, and raises wire capacitance per unit length by 10% on Metal1 to Metal5 and by 6% on TopMetal1. `kit_update.py` derives it from the installed kit into `build/kit_update/`: `setRC.tcl` with the scaled per-layer RC for estimates (TopMetal1, which the kit's file leaves out, from the technology LEF as OpenROAD takes it), `IHP_rcx_patterns.rules` with every capacitance of the extraction patterns on those layers scaled and resistance unchanged, and `banned_cells.txt` with the eight banned cells that the library holds. It prints every layer before and after in `kit_update.rpt`, and stops if a layer or a banned class is missing.
+
+The ECO keeps the frozen flow as it is. Each ECO level has a folder of its own (`build/afc_stream_eco`, `build/otaru_afc_eco`) and runs these stages on a copy of the frozen `final.odb`:
+
+| stage | script | what it does |
+| --- | --- | --- |
+| eco | `eco.tcl` | removes the fill, replaces each banned cell by allowed cells of the same function, keeping its most critical input on one inverting stage, legalizes only the new cells, and routes their nets again |
+| extract | `extract.tcl` | extracts with the updated rules |
+| repair | `repair.tcl` | repairs load, slew, setup (by sizing) and hold on those wires, with every unchanged cell held in place (`LOCK_UNCHANGED`) |
+| finish | `finish.tcl`, `stream.py` | fill, final views, extraction and GDS, as for the frozen level |
+| abstract | `abstract.tcl` | the ECO partition's views, which the top's ECO reads; their pins are compared with the frozen views |
+
+The settings `LAYER_RC`, `EXTRACTION_RULES` and `BANNED_CELLS` point every stage at the update, and `LEVEL` gives the scripts the frozen level's name. `scripts/eco_compare` then holds the ECO database to its frozen one: at least 95% of the standard cells (fill left out) at the same place and orientation, and the outline, the pins, the macros and the power grid unchanged.
+
+## Hand-off
+
+`make handoff` writes the views of each level and database into `build/handoff/<database>/<level>/` (`handoff.mk`, `handoff.sh`): GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, and the pin order, with a manifest. The top's LEF and Liberty are written as the partition's are, one corner in each session. Each pin order is compared with the committed one in `pins/`.
 
 ## Kit corrections
 
