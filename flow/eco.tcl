@@ -15,6 +15,23 @@ set block [ord::get_db_block]
 read_corner_spefs frozen
 write_summary $build_dir/eco_frozen.rpt
 
+# Raise the frozen wires' capacitance by the update's 10%, as a stand-in for their new extraction
+# The partition's wires lie on Metal1 to Metal5, where this is the update itself. The top's TopMetal1
+# wires rise by 6% only, so there it errs on the safe side.
+set update_factor 1.10
+foreach corner $::corners {
+    set stream [open $build_dir/frozen_$corner.spef]
+    set text [read $stream]
+    close $stream
+    if {![regexp {\*C_UNIT\s+(\S+)\s+PF} $text -> unit]} { fail "frozen_$corner.spef has no capacitance unit in pF" }
+    regsub {\*C_UNIT\s+\S+\s+PF} $text "*C_UNIT [expr {$unit * $update_factor}] PF" text
+    set stream [open $build_dir/update_$corner.spef w]
+    puts -nonewline $stream $text
+    close $stream
+}
+read_corner_spefs update
+write_summary $build_dir/eco_update.rpt
+
 # Sort the banned instances by class
 set banned [read_list $::env(BANNED_CELLS)]
 set classes {a221oi mux4 ebufn einvn}
@@ -95,13 +112,24 @@ foreach inst $found(mux4) {
     lappend plans [list $inst mux2_tree {} {}]
 }
 
-# Note each cell's master and place, to count what the ECO changed
+# Note each cell's master, place and nets, to count what the ECO changed
 proc cell_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
     }
     return $states
+}
+
+# Tell whether a cell kept its master and place
+proc kept_place {before after name} {
+    if {![dict exists $before $name] || ![dict exists $after $name]} { return 0 }
+    return [expr {[lrange [dict get $before $name] 0 2] eq [lrange [dict get $after $name] 0 2]}]
 }
 
 # Remove the fill, then note the frozen cells
@@ -202,7 +230,50 @@ foreach plan $plans {
 }
 global_connect
 
+# Delay the clock of the registers that end the update's setup misses
+# On the partition these are mostly the derotator's shift registers, which the input phase reaches
+# through about 25 levels of logic, while their own paths keep about 4 ns. Each round puts two buffers,
+# about 0.2 ns, between a leaf clock net and the clock pins of the registers still short of the setup
+# margin. Only registers whose paths onward keep 1 ns of setup slack are delayed, and the repair stage
+# mends the hold that it costs.
+set skew_group 0
+for {set round 1} {$round <= 4} {incr round} {
+    set late_pins {}
+    foreach cell [get_cells -filter "ref_name =~ sg13g2_*df*" *] {
+        set name [get_full_name $cell]
+        set slack [get_property [get_pins $name/D] slack_max]
+        if {![string is double -strict $slack] || $slack >= $::env(SETUP_MARGIN)} continue
+        set onward [get_property [get_pins $name/Q] slack_max]
+        if {![string is double -strict $onward] || $onward < 1.0} continue
+        set clock_pin [get_pins $name/CLK]
+        dict lappend late_pins [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+    if {![dict size $late_pins]} break
+    dict for {net pins} $late_pins {
+        foreach stage {a b} {
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+                -buffer_name eco_skew_${skew_group}_$stage -net_name eco_skew_net_${skew_group}_$stage
+        }
+        incr skew_group
+    }
+    puts "eco: round $round delayed the clock of [llength [concat {*}[dict values $late_pins]]] registers, slow WNS [format %.3f [expr {[sta::worst_slack_scene slow max] * 1e9}]] ns"
+}
+write_summary $build_dir/eco_skew.rpt
+
+# Repair load, slew and setup on the raised wires, by sizing and buffering
+# The new nets fall back to estimates from their global routes. Pin swaps are left out, since on wires
+# that keep their old parasitics they read better than they route.
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -verbose
+global_connect
+write_summary $build_dir/eco_repair.rpt
+
 # Check the new cells' supplies
+set current [cell_states]
+set added {}
+dict for {name state} $current {
+    if {![dict exists $before $name]} { lappend added $name }
+}
 set open {}
 foreach name $added {
     foreach iterm [[$block findInst $name] getITerms] {
@@ -212,14 +283,14 @@ foreach name $added {
 }
 record_check "new cells' supply pins connected" $open
 
-# Legalize the new cells with every other cell locked
+# Legalize the new and resized cells with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getName] in $added || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {![kept_place $before $current [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-puts "eco: [llength $locked] cells held in place, [llength $added] new cells to legalize"
+puts "eco: [llength $locked] cells held in place, [llength $added] new cells"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -228,18 +299,24 @@ set problems {}
 if {[catch {check_placement -verbose} message]} { lappend problems $message }
 record_check "placement legal after the swap" $problems
 
-# Check that no frozen cell moved
+# Check that no frozen cell of the same master moved
 set after [cell_states]
 set moved {}
+set resized 0
 dict for {name state} $before {
-    if {![dict exists $after $name] || [dict get $after $name] eq $state} continue
-    lappend moved $name
+    if {![dict exists $after $name]} continue
+    if {[lindex $state 0] ne [lindex [dict get $after $name] 0]} {
+        incr resized
+        continue
+    }
+    if {![kept_place $before $after $name]} { lappend moved $name }
 }
-record_check "frozen cells unchanged" $moved
+record_check "frozen cells of the same master in place" $moved
 
-# Strip the wires of every net on a new cell
+# Strip the wires of every net on a cell that was added, resized, moved or reconnected
 set touched {}
-foreach name $added {
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -249,7 +326,7 @@ foreach name $added {
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: [llength $removed] cells removed, [llength $added] added, [dict size $touched] nets to route"
+puts "eco: [llength $removed] cells removed, [llength $added] added, $resized resized, [dict size $touched] nets to route"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 
 # Find the nets on the pins that a router message names
@@ -324,7 +401,7 @@ write_db $build_dir/route.odb
 # Slack is left to the extract and repair stages, since the new nets carry no parasitics here.
 set figures {}
 foreach class $classes { lappend figures banned_$class [llength $found($class)] }
-lappend figures cells_removed [llength $removed] cells_added [llength $added] \
+lappend figures cells_removed [llength $removed] cells_added [llength $added] cells_resized $resized \
     nets_rerouted [dict size $touched] antenna_rounds $antenna_rounds \
     drc_violations $violations antenna_nets $antenna_nets
 set area [area_figures]

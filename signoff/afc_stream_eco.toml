@@ -25,11 +25,12 @@ rcx = "build/kit_update/IHP_rcx_patterns.rules"
 
 # against the frozen partition
 # The banned cells' replacements change the gates behind them, so logic is left to equiv and rtl, and the
-# placement to the ECO's own comparison, which allows the replaced and resized cells to move.
+# placement to the ECO's own comparison, which allows the replaced and resized cells to move. The clock
+# tree is left out, since the ECO delays the clock of the registers that the update makes miss setup.
 [frozen]
 start = "build/afc_stream/final.odb"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the kit update is absorbed without moving the pins, the outline or the clock tree"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the kit update is absorbed without moving the ports, the pins or the outline"
 
 # The kit's main rules, as at a release. The extra rules took 56 minutes of the partition's 62-minute run
 # on the first pass, where they found nothing, and grow with the die.

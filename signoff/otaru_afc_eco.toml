@@ -25,11 +25,12 @@ rcx = "build/kit_update/IHP_rcx_patterns.rules"
 
 # against the frozen top
 # The banned cells' replacements change the gates behind them, so logic is left to equiv and rtl, and the
-# placement to the ECO's own comparison, which allows the replaced and resized cells to move.
+# placement to the ECO's own comparison, which allows the replaced and resized cells to move. The clock
+# tree is left out, since the ECO delays the clock of the registers that the update makes miss setup.
 [frozen]
 start = "build/otaru_afc/final.odb"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the kit update is absorbed without moving the pins, the outline or the clock tree"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the kit update is absorbed without moving the ports, the pins or the outline"
 
 # modes
 [[mode]]
