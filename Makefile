@@ -25,9 +25,11 @@ top_dir := build/$(top)
 stream_views := $(stream_dir)/$(stream).lef $(foreach corner,slow typ fast,$(stream_dir)/$(stream)_$(corner).lib)
 kit_gds := $(kit)/gds/sg13g2_stdcell.gds $(kit)/gds/$(sram).gds
 kit_lefs := $(kit)/lef/sg13g2_tech.lef $(kit)/lef/sg13g2_stdcell.lef $(kit)/lef/$(sram).lef
-repair_settings := CORNERS='slow fast' SETUP_MARGIN=0.05 HOLD_MARGIN=0.1 CAP_MARGIN=20 SLEW_MARGIN=20
 # The partition repairs to a wider setup margin, for the kit update's 10% of wire capacitance that is yet to come
 stream_repair_settings := CORNERS='slow fast' SETUP_MARGIN=0.15 HOLD_MARGIN=0.1 CAP_MARGIN=20 SLEW_MARGIN=20
+# The top keeps half of every slew limit in hand. The diodes beside the partitions' pins load the far ends
+# of its long nets, and with 20% the extracted edges at two partition pins missed their 0.4 ns limit.
+top_repair_settings := CORNERS='slow fast' SETUP_MARGIN=0.05 HOLD_MARGIN=0.1 CAP_MARGIN=20 SLEW_MARGIN=50
 stream_layers := ROUTING_LAYERS=Metal1-Metal5
 top_layers := ROUTING_LAYERS=Metal1-TopMetal1
 # Keep Metal1 for pin access, and leave Metal2 and Metal3 room for the detailed router. The top's east
@@ -167,13 +169,13 @@ stitch-top: place-top
 cts-top: stitch-top
 	@$(stage) $(top) cts $(top_dir)/cts.odb \
 		"flow/cts.tcl flow/common.tcl flow/corners.tcl $(top_dir)/stitch.odb $(stream_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc" \
-		"PARTITION_DIR=$(stream_dir) SDC=constraints/$(top).func.sdc $(top_layers) $(repair_settings)" \
+		"PARTITION_DIR=$(stream_dir) SDC=constraints/$(top).func.sdc $(top_layers) $(top_repair_settings)" \
 		"$(openroad) flow/cts.tcl"
 
 route-top: cts-top
 	@$(stage) $(top) route $(top_dir)/route.odb \
 		"flow/route.tcl flow/common.tcl flow/corners.tcl $(top_dir)/cts.odb $(stream_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc" \
-		"PARTITION_DIR=$(stream_dir) SDC=constraints/$(top).func.sdc $(top_layers) $(top_adjustments) $(repair_settings)" \
+		"PARTITION_DIR=$(stream_dir) SDC=constraints/$(top).func.sdc $(top_layers) $(top_adjustments) $(top_repair_settings)" \
 		"$(openroad) flow/route.tcl"
 
 extract-top: route-top
@@ -185,13 +187,13 @@ extract-top: route-top
 repair-top: extract-top
 	@$(stage) $(top) repair $(top_dir)/repair.odb \
 		"flow/repair.tcl flow/common.tcl flow/corners.tcl $(top_dir)/route.odb $(top_dir)/route_slow.spef $(top_dir)/route_typ.spef $(top_dir)/route_fast.spef $(stream_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc" \
-		"SDC=constraints/$(top).func.sdc PARTITION_DIR=$(stream_dir) $(top_layers) $(repair_settings)" \
+		"SDC=constraints/$(top).func.sdc PARTITION_DIR=$(stream_dir) $(top_layers) $(top_repair_settings)" \
 		"$(openroad) flow/repair.tcl"
 
 finish-top: repair-top
 	@$(stage) $(top) finish "$(top_dir)/final.odb $(top_dir)/final.def $(top_dir)/final.v $(top_dir)/final.spef $(top_dir)/final.gds $(top_dir)/final.png" \
 		"flow/finish.tcl flow/common.tcl flow/corners.tcl flow/stream.py flow/route_picture.sh flow/route_picture.py $(top_dir)/repair.odb $(stream_views) $(stream_dir)/final.gds $(kit_views) $(corner_views) $(kit_gds) constraints/$(top).func.sdc" \
-		"PARTITION_DIR=$(stream_dir) SDC=constraints/$(top).func.sdc $(top_layers) $(repair_settings)" \
+		"PARTITION_DIR=$(stream_dir) SDC=constraints/$(top).func.sdc $(top_layers) $(top_repair_settings)" \
 		"$(openroad) flow/finish.tcl \
 		&& klayout -zz -r flow/stream.py -rd layout=$(top_dir)/final.def -rd top=$(top) \
 			-rd lefs='$(kit_lefs) $(stream_dir)/$(stream).lef' -rd gds='$(kit_gds) $(stream_dir)/final.gds' -rd out=$(top_dir)/final.gds \
@@ -233,6 +235,7 @@ checks:
 # The same checks on the ECO databases; the latency probe reads only the RTL, which the ECO leaves alone
 checks-eco:
 	status=0; \
+	scripts/banned_cells build/afc_stream_eco/final.v build/otaru_afc_eco/final.v || status=1; \
 	scripts/four_state_sim --eco || status=1; \
 	scripts/flat_timing_run --eco || status=1; \
 	scripts/scan_shift_sim --eco --level afc_stream || status=1; \
