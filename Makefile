@@ -186,8 +186,8 @@ extract-top: route-top
 
 repair-top: extract-top
 	@$(stage) $(top) repair $(top_dir)/repair.odb \
-		"flow/repair.tcl flow/common.tcl flow/corners.tcl $(top_dir)/route.odb $(top_dir)/route_slow.spef $(top_dir)/route_typ.spef $(top_dir)/route_fast.spef $(stream_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc" \
-		"SDC=constraints/$(top).func.sdc PARTITION_DIR=$(stream_dir) $(top_layers) $(top_repair_settings)" \
+		"flow/repair.tcl flow/common.tcl flow/corners.tcl $(top_dir)/route.odb $(top_dir)/route_slow.spef $(top_dir)/route_typ.spef $(top_dir)/route_fast.spef $(stream_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc constraints/$(top).repair.sdc" \
+		"SDC=constraints/$(top).repair.sdc PARTITION_DIR=$(stream_dir) $(top_layers) $(top_repair_settings)" \
 		"$(openroad) flow/repair.tcl"
 
 finish-top: repair-top

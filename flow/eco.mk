@@ -95,8 +95,8 @@ eco-frozen-top: $(eco_top_after)
 
 eco-swap-top: kit-update eco-frozen-top eco-abstract-stream
 	@$(stage) $(top_eco) eco "$(top_eco_dir)/route.odb $(top_eco_dir)/eco.rpt" \
-		"flow/eco.tcl flow/common.tcl flow/corners.tcl $(top_eco_dir)/frozen.odb $(top_eco_dir)/frozen_slow.spef $(top_eco_dir)/frozen_fast.spef $(stream_eco_views) $(kit_update_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc" \
-		"LEVEL=$(top) PARTITION_DIR=$(stream_eco_dir) SDC=constraints/$(top).func.sdc $(top_layers) $(top_repair_settings) $(kit_update_settings)" \
+		"flow/eco.tcl flow/common.tcl flow/corners.tcl $(top_eco_dir)/frozen.odb $(top_eco_dir)/frozen_slow.spef $(top_eco_dir)/frozen_fast.spef $(stream_eco_views) $(kit_update_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc constraints/$(top).repair.sdc" \
+		"LEVEL=$(top) PARTITION_DIR=$(stream_eco_dir) SDC=constraints/$(top).repair.sdc $(top_layers) $(top_repair_settings) $(kit_update_settings)" \
 		"$(openroad) flow/eco.tcl"
 
 eco-extract-top: eco-swap-top
@@ -107,8 +107,8 @@ eco-extract-top: eco-swap-top
 
 eco-repair-top: eco-extract-top
 	@$(stage) $(top_eco) repair $(top_eco_dir)/repair.odb \
-		"flow/repair.tcl flow/common.tcl flow/corners.tcl $(top_eco_dir)/route.odb $(top_eco_dir)/route_slow.spef $(top_eco_dir)/route_typ.spef $(top_eco_dir)/route_fast.spef $(stream_eco_views) $(kit_update_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc" \
-		"LEVEL=$(top) SDC=constraints/$(top).func.sdc PARTITION_DIR=$(stream_eco_dir) $(top_layers) $(top_repair_settings) $(kit_update_settings) LOCK_UNCHANGED=1" \
+		"flow/repair.tcl flow/common.tcl flow/corners.tcl $(top_eco_dir)/route.odb $(top_eco_dir)/route_slow.spef $(top_eco_dir)/route_typ.spef $(top_eco_dir)/route_fast.spef $(stream_eco_views) $(kit_update_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc constraints/$(top).repair.sdc" \
+		"LEVEL=$(top) SDC=constraints/$(top).repair.sdc PARTITION_DIR=$(stream_eco_dir) $(top_layers) $(top_repair_settings) $(kit_update_settings) LOCK_UNCHANGED=1" \
 		"$(openroad) flow/repair.tcl"
 
 eco-finish-top: eco-repair-top
