@@ -1,7 +1,7 @@
 Otaru-AFC timing constraints
 ============================
 
-Otaru-AFC is timed in two modes at both levels. In ``func`` the core clock runs at 138.24 MHz and scan is off. In ``shift`` both clocks run at 20 MHz with ``scan_en`` and ``test_mode`` high. Each level has one SDC for each mode in ``constraints/``, and the sign-off configurations in ``signoff/`` read them by mode, ``func`` first.
+Otaru-AFC is timed in two modes at both levels. In ``func`` the core clock runs at 138.24 MHz and scan is off. In ``shift`` both clocks run at 20 MHz with ``scan_en`` and ``test_mode`` high. Each level has one SDC for each mode in ``constraints/``, and the sign-off configurations in ``signoff/`` read them by mode, ``func`` first. The flow reads ``func`` too, with ``scan_en`` and ``test_mode`` left free while cells are placed and repaired, so that the scan enable's nets are held to their slew, load and fanout limits. The top's routed repair reads ``otaru_afc.repair.sdc`` for this, which is ``func`` without the case analysis.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +189,7 @@ The placed partition and the flow's settings are also held to the floorplan by `
    * - item
      - target
    * - outline
-     - a strip 430 um high (within 15 um), at least three times as wide
+     - a strip 495 um high (within 15 um), at least three times as wide
    * - utilization
      - standard cells and banks over the core, at most 52% once placed
    * - banks
@@ -202,5 +202,7 @@ The placed partition and the flow's settings are also held to the floorplan by `
      - the database's highest signal layer is Metal5
    * - scan
      - every flip-flop is a scan flip-flop, and once stitched there are eight chains that hold every scan flip-flop, none longer than an eighth of them (rounded up)
+   * - pin order
+     - every signal pin on the edge, in the order, at the position and on the layer that ``pins/afc_stream.pins`` gives
 
 ``tests/cases/floorplan_moved_bank.tcl`` turns bank 1 to R0 and moves ``smp_valid`` to the north edge of a copy of the placed database. Continuous integration runs the check on that copy too and expects it to fail on both.

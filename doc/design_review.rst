@@ -1,7 +1,7 @@
 Otaru-AFC design review
 =======================
 
-The plan was reviewed before design work by reviewers who had no part in it and who received only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second review of the plan later added two cases (S1 and S2). Each fault below was fixed in the plan and carried into the specification, except where the table gives a reason for no change. The last column names the bench run (``+test=NAME``) or the flow run that covers the case. Runs that do not exist yet are marked as planned.
+The plan was reviewed before design work by reviewers who had no part in it and who received only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second review of the plan later added two cases (S1 and S2). Each fault below was fixed in the plan and carried into the specification, except where the table gives a reason for no change. The last column names the bench run (``+test=NAME``) or the flow run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -61,12 +61,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Spare gates conflict with the rule that every cell serves the function, and the ECO may move cells, so it does not need them.
      - minor
      - No spare gates are placed.
-     - cell count of the final netlists against the synthesized ones (planned)
+     - ``scripts/cell_census`` on both levels' routed databases, frozen and after the ECO, which places every cell by its origin and fails on any other (run record *Closure and kit-update ECO*)
    * - R11
      - An outline sized from placed cell area at 52% ends near 54% once clock-tree, hold and repair buffers are added.
      - minor
      - The outline is set at RTL freeze from the first routed run's cell area.
-     - the first routed partition (67.7%), from which the outline was set; ``scripts/check_floorplan.tcl``
+     - the first routed partition (67.7%), from which the outline was set; ``scripts/check_floorplan.tcl``; the closure build routed the partition at 51.4%, below the target after tie cells were shared (run record *Closure and kit-update ECO*)
    * - R12
      - Setting ``FINGERS`` from the first cell count could be read as sizing logic to reach a figure.
      - minor

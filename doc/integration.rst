@@ -202,9 +202,9 @@ To shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 20 MHz 
 Kit-update ECO
 --------------
 
-The ECO absorbs an update of the kit into the frozen layout of both levels. It replaces every cell that the update bans (``sg13g2_mux4_*``, ``sg13g2_ebufn_*``, ``sg13g2_einvn_*`` and ``sg13g2_a221oi_*``) and repairs timing for the updated wire capacitance, which is 10% higher on Metal1 to Metal5 and 6% higher on TopMetal1. Its SPEFs are extracted with the updated rules. It keeps the outline, the pins with their order and the clock tree, and it changes no function. The ECO is held to the frozen design's limits, so the clocks, port budgets, latencies and cycle numbers in this guide and in the interface document are the same for both databases.
+The ECO absorbs an update of the kit into the frozen layout of both levels. It replaces every cell that the update bans (``sg13g2_mux4_*``, ``sg13g2_ebufn_*``, ``sg13g2_einvn_*`` and ``sg13g2_a221oi_*``) and repairs timing for the updated wire capacitance, which is 10% higher on Metal1 to Metal5 and 6% higher on TopMetal1. Its SPEFs are extracted with the updated rules. It keeps the outline and the pins with their order, and it changes no function. Inside the partition it delays the clock of the few registers that the update makes miss setup (the derotator's shift registers, whose own paths keep about 4 ns), so the partition's internal clock tree differs from the frozen one. The ECO is held to the frozen design's limits, so the clocks, port budgets, latencies and cycle numbers in this guide and in the interface document are the same for both databases.
 
-The ECO's views (``build/handoff/eco/``) are the ones that meet the updated kit. The frozen views can contain cells that it bans, as the second full pass did (70 ``sg13g2_a221oi_1`` in each partition and 29 in the top). The ECO's slack, IR drop and check results are not in this guide. They are recorded with its sign-off run in the run table and the README's target table.
+The ECO's views (``build/handoff/eco/``) are the ones that meet the updated kit. The frozen views contain cells that it bans (88 ``sg13g2_a221oi_1`` in each partition and 16 in the top of the release build). The ECO's slack, IR drop and check results are not in this guide. They are recorded with its sign-off run in the run table and the README's target table.
 
 Known limitations
 -----------------
@@ -214,6 +214,6 @@ Known limitations
 * The views' arcs assume a sharp edge at each input, because they are written without a driving cell. The partition's views limit every input's edge to 0.4 ns (a 1.1 ns edge on ``rst_n`` once cost 0.43 ns inside the partition, which only flat timing showed). The top's views have no such limit, and the block's own timing assumed the drivers given under *Port budgets*.
 * The Liberty views contain no power data, and they list ``VDD`` and ``VSS`` as plain input pins without timing.
 * The LEFs carry no antenna values. The top places a diode beside every partition input for this reason, and you should guard long wires into the block's inputs in the same way.
-* The top's rows and their supply vias sit on the die's edges, so its layout reaches beyond the LEF's outline. On the second full pass it reached 0.24 um past the west and east edges and 0.63 um past the south and north edges. The ``MANIFEST`` of each delivery gives the layout's extent against the die. Leave room for it when you place the block.
+* The top's rows and their supply vias sit on the die's edges, so its layout reaches beyond the LEF's outline. In the release build it reaches 0.24 um past the west and east edges and 0.63 um past the south and north edges. The ``MANIFEST`` of each delivery gives the layout's extent against the die. Leave room for it when you place the block.
 * The LEF obstructs every routing layer over the whole die, so you cannot route over the block.
 * The SDCs take ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which belongs to the team's sign-off installation and is not delivered. You need it, or your own procedure of that name, to read them.

@@ -319,7 +319,7 @@ Floorplan
 
 The die is about 1.6:1, long east-west. The four partitions are strips stacked north to south in stream order, so each stream enters the west edge and leaves the east edge at its own row. The channels between them are 20 um wide. A column of top logic at the east end holds the chip registers, the loops and the crystal loop, with configuration and status at its north end and the ring node at its south end, so the timing steps and ``rot_word`` reach every partition's east edge from the column without crossing a channel. A 20 um margin on the other three sides holds the port buffers.
 
-Each partition is 3,133.44 by 495.18 um. Bank 0 (even words) lies on its north edge in R0, and bank 1 (odd words) on its south edge mirrored (MX), both about 200 um from the west edge, with their pin edges facing a band of 250 um that holds the capture registers, alignment and interpolator. The input registers, NCO, derotator and write path lie in the 200 um west of the banks, and the code generators, despreaders, discriminators and chip registers lie east of them. ``rot_word`` and the timing steps are pipelined on their way west. The partition's signals route on Metal1 to Metal5, its grid is on Metal5 and TopMetal1, and the top routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. The outline was set at RTL freeze from the first routed partition (run record *First full pass of both levels*). It held 603,263 um2 of standard cells, clock-tree and repair buffers included and fill left out, beside 186,361 um2 of banks, so 52% utilization asks for a core of 1,518,508 um2. The top is four strips high plus 102 um of channels and margins, and one strip wide plus 190 um of east column and margins. For 1.6:1 the strip's height ``H`` and width ``W`` then satisfy ``W + 190 = 1.6 (4H + 102)`` and ``(W - 19.2)(H - 7.56) = 1,518,508``, with 9.6 um and 3.78 um margins around the core, which gives ``H`` of 495 um. The core is 129 rows of 3.78 um (487.62 um) by 3,114.24 um, and the die 3,133.44 by 495.18 um. The first pass used a first estimate of 2,756 by 435 um, which the partition filled to 67.7%. On this outline the second full pass routed the partition at 52.5% (run record *Second full pass of both levels*).
+Each partition is 3,133.44 by 495.18 um. Bank 0 (even words) lies on its north edge in R0, and bank 1 (odd words) on its south edge mirrored (MX), both about 200 um from the west edge, with their pin edges facing a band of 250 um that holds the capture registers, alignment and interpolator. The input registers, NCO, derotator and write path lie in the 200 um west of the banks, and the code generators, despreaders, discriminators and chip registers lie east of them. ``rot_word`` and the timing steps are pipelined on their way west. The partition's signals route on Metal1 to Metal5, its grid is on Metal5 and TopMetal1, and the top routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. The outline was set at RTL freeze from the first routed partition (run record *First full pass of both levels*). It held 603,263 um2 of standard cells, clock-tree and repair buffers included and fill left out, beside 186,361 um2 of banks, so 52% utilization asks for a core of 1,518,508 um2. The top is four strips high plus 102 um of channels and margins, and one strip wide plus 190 um of east column and margins. For 1.6:1 the strip's height ``H`` and width ``W`` then satisfy ``W + 190 = 1.6 (4H + 102)`` and ``(W - 19.2)(H - 7.56) = 1,518,508``, with 9.6 um and 3.78 um margins around the core, which gives ``H`` of 495 um. The core is 129 rows of 3.78 um (487.62 um) by 3,114.24 um, and the die 3,133.44 by 495.18 um. The first pass used a first estimate of 2,756 by 435 um, which the partition filled to 67.7%. On this outline the second full pass routed the partition at 52.5% (run record *Second full pass of both levels*), and the release build, whose tie cells serve eight loads each, at 51.4% (run record *Closure and kit-update ECO*).
 
 Power, clocks and test
 ----------------------
@@ -331,4 +331,58 @@ Register banks with a load enable are clock-gated by ``afc_clock_gate``, mapped 
 Sizing
 ------
 
-The estimates are 17,000 cells per partition and 13,000 at the top. ``FINGERS`` scales both, and is set within 6 to 10 from the cell counts of the first synthesis, which the run records give.
+The plan's estimates were 17,000 cells per partition and 13,000 at the top, about 81,000 placed instances in all. ``FINGERS`` scales both, and stays 8. The design is larger, and its actual size, from the routed databases of the release build (run record *Closure and kit-update ECO*), is the plan from here on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - origin
+     - partition
+     - top
+   * - synthesized logic
+     - 20,697
+     - 5,762
+   * - flip-flops, all scan
+     - 4,406
+     - 1,003
+   * - clock gates
+     - 102
+     - 25
+   * - tie cells
+     - 568
+     - 63
+   * - port buffers
+     - 185
+     - 288
+   * - fanout and slew buffers
+     - 3,828
+     - 927
+   * - setup repair
+     - 103
+     - 10
+   * - clock tree
+     - 1,589
+     - 409
+   * - hold buffers
+     - 997
+     - 335
+   * - antenna diodes
+     - 3
+     - 959
+   * - standard cells
+     - 32,478
+     - 9,781
+   * - SRAMs
+     - 2
+     - none of its own
+
+The chip holds four partitions and the top, 139,693 standard cells and 8 SRAMs, 139,701 placed instances (fill left out). Synthesis gives 26,807 cells for a partition, 58% over the estimate, and its 4,406 flip-flops, all scan flip-flops of 63.5 um2, hold 47% of its cell area. The cells that the back end adds are 22% of the partition's placed cells and 31% of the top's. Each added class serves a limit:
+
+* Tie cells hold the reset pins of flip-flops without a reset and other constant inputs, eight loads to a cell, which Liberty's fanout limit of 8 allows.
+* Port buffers give every switching port a buffer of its own.
+* Fanout and slew buffers keep every net to a fanout of 8 and to the slew and capacitance limits with 20% margin. ``scan_en`` alone takes 833 of them in a partition.
+* The clock tree keeps its clusters to 8 sinks and balances skew, including the clock gates' branches.
+* Hold buffers meet hold at the fast corner with 0.1 ns of margin, on functional and scan shift paths, since the scan flip-flops check their scan input whatever ``scan_en`` holds.
+* At the top, a diode sits beside every partition input and every gate that a partition drives, because the partition's abstract carries no antenna values.
+
+Two choices are larger than any limit needs, and were kept: the tree builder sizes every clock buffer as ``sg13g2_buf_16`` (10.7% of the partition's cell area), and it adds 224 dummy loads to balance its branches.

@@ -35,7 +35,7 @@ All nine runs take about 20 s of simulation in ``signoff run --only bench``.
 Own checks
 ----------
 
-``make checks`` runs the checks that the sign-off command does not make: ``scripts/four_state_sim`` (no control output unknown after reset, in Icarus), ``scripts/latency_probe`` (read launch to east edge and write availability, over every finger, phase and group parity), ``scripts/flat_timing_run`` (both levels' final netlists and parasitics in one session, each partition copy under its own path) and ``scripts/scan_shift_sim`` (a pattern through every chain of the final netlists). ``scripts/check_floorplan.tcl`` holds the placed partition to the floorplan and scan targets in ``make ci``. ``make checks-cases`` shows each of them refusing a bad case kept in ``tests/cases/``.
+``make checks`` runs the checks that the sign-off command does not make: ``scripts/four_state_sim`` (no control output unknown after reset, in Icarus), ``scripts/latency_probe`` (read launch to east edge and write availability, over every finger, phase and group parity), ``scripts/flat_timing_run`` (both levels' final netlists and parasitics in one session, each partition copy under its own path) and ``scripts/scan_shift_sim`` (a pattern through every chain of the final netlists) and ``scripts/cell_census`` (every placed cell classed by its origin). ``make checks-eco`` runs the same on the ECO databases, where the four-state simulation runs the bench on the final netlists of both levels, the flat timing reads the wires extracted with the updated rules, and ``scripts/banned_cells`` counts the cells that the kit update bans. The latency probe watches signals of the RTL that the netlist does not keep, so it runs on the RTL only, which the ECO leaves unchanged. ``scripts/eco_compare`` holds each ECO database to its frozen one (cells in place, outline, pins, macros and power grid), and ``scripts/check_floorplan.tcl`` holds the placed partition to the floorplan and scan targets and the committed pin order in ``make ci``. ``make checks-cases`` shows each of them refusing a bad case kept in ``tests/cases/``.
 
 Mutants that survive
 --------------------

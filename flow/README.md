@@ -83,7 +83,7 @@ The place stage writes `place_checks.rpt` and exits non-zero if any of these fai
 
 Utilization counts the standard cells without fill or decap, and the macros, over the core.
 
-Placement reports timing at the slow corner (1.08 V, 125 C) with 5% derates on cells and nets, 0.2 ns setup uncertainty and 50 ps hold uncertainty, with the clock still ideal. The later stages report the slow and the fast corner (1.32 V, -40 C for the cells, -55 C for the SRAM) in functional mode, with the clock propagated. The finish stage times the wires extracted with the kit's rules. `scan_en` and `test_mode` are free while the cells are placed and repaired, so that the scan enable gets a buffer tree, and held at 0 again for the report.
+Placement reports timing at the slow corner (1.08 V, 125 C) with 5% derates on cells and nets, 0.2 ns setup uncertainty and 50 ps hold uncertainty, with the clock still ideal. The later stages report the slow and the fast corner (1.32 V, -40 C for the cells, -55 C for the SRAM) in functional mode, with the clock propagated. The finish stage times the wires extracted with the kit's rules. `scan_en` and `test_mode` are free while the cells are placed and repaired, so that the scan enable gets a buffer tree, and held at 0 again for the report. The top's routed repair reads `constraints/otaru_afc.repair.sdc`, the functional SDC with both free: held at 0, the scan enable's nets carry no timing and `repair_design` leaves their edges alone, and one partition pin of the release build's first top missed its 0.4 ns slew limit that way. The partition's repair still reads the functional SDC, and its scan enable met every limit.
 
 ## Wire parasitics
 
