@@ -209,7 +209,7 @@ The ECO's views (``build/handoff/eco/``) are the ones that meet the updated kit.
 Known limitations
 -----------------
 
-* The design is not signed off. The status of each check and every measured figure are in the README (*Targets and results*), and the open items are listed in ``signoff/pending``.
+* The top is not signed off, frozen or after the ECO: the edge at two of the partitions' input pins is slower than the 0.4 ns that the partition's views allow (up to 0.83 ns at ``u_stream3/rot_word[8]`` after the ECO). The partition passes at both. The status of each check and every measured figure are in the README (*Targets and results*), and the open items are listed in ``signoff/pending``.
 * The timing views describe ``func`` mode only. ``scan_en`` and ``test_mode`` carry no arcs, because the mode holds them at 0. To time scan shift, use the netlist and SPEF with the ``shift`` SDC.
 * The views' arcs assume a sharp edge at each input, because they are written without a driving cell. The partition's views limit every input's edge to 0.4 ns (a 1.1 ns edge on ``rst_n`` once cost 0.43 ns inside the partition, which only flat timing showed). The top's views have no such limit, and the block's own timing assumed the drivers given under *Port budgets*.
 * The Liberty views contain no power data, and they list ``VDD`` and ``VSS`` as plain input pins without timing.

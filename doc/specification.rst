@@ -356,7 +356,7 @@ The plan's estimates were 17,000 cells per partition and 13,000 at the top, abou
      - 288
    * - fanout and slew buffers
      - 3,828
-     - 927
+     - 982
    * - setup repair
      - 103
      - 10
@@ -365,18 +365,18 @@ The plan's estimates were 17,000 cells per partition and 13,000 at the top, abou
      - 409
    * - hold buffers
      - 997
-     - 335
+     - 337
    * - antenna diodes
      - 3
-     - 959
+     - 946
    * - standard cells
      - 32,478
-     - 9,781
+     - 9,825
    * - SRAMs
      - 2
      - none of its own
 
-The chip holds four partitions and the top, 139,693 standard cells and 8 SRAMs, 139,701 placed instances (fill left out). Synthesis gives 26,807 cells for a partition, 58% over the estimate, and its 4,406 flip-flops, all scan flip-flops of 63.5 um2, hold 47% of its cell area. The cells that the back end adds are 22% of the partition's placed cells and 31% of the top's. Each added class serves a limit:
+The chip holds four partitions and the top, 139,737 standard cells and 8 SRAMs, 139,745 placed instances (fill left out). Synthesis gives 26,807 cells for a partition, 58% over the estimate, and its 4,406 flip-flops, all scan flip-flops of 63.5 um2, hold 47% of its cell area. The cells that the back end adds are 22% of the partition's placed cells and 31% of the top's. Each added class serves a limit:
 
 * Tie cells hold the reset pins of flip-flops without a reset and other constant inputs, eight loads to a cell, which Liberty's fanout limit of 8 allows.
 * Port buffers give every switching port a buffer of its own.

@@ -106,3 +106,63 @@ Each row is one flow run that decided something. The record beside it gives the 
      - 0
      - 155,414
      - `second full pass <2026-12-21-second-full-pass.rst>`_
+   * - release build, first partition build
+     - ``afc_stream``
+     - GDS, sign-off
+     - +0.139 in the repair stage, +0.006 extracted and at sign-off
+     - 0
+     - +0.047 at sign-off
+     - 0
+     - 0
+     - 594,873
+     - `closure and ECO <2026-12-21-release.rst>`_
+   * - release build
+     - ``afc_stream``
+     - GDS, sign-off PASS
+     - +0.010 in the flow and at sign-off
+     - 0
+     - +0.047 at sign-off
+     - 0
+     - 0
+     - 594,898
+     - `closure and ECO <2026-12-21-release.rst>`_
+   * - release build, first top build
+     - ``otaru_afc``
+     - GDS, sign-off
+     - +0.367 in the flow
+     - 0
+     - +0.104 (fast)
+     - 0
+     - 0; two partition pins over their slew limit at sign-off
+     - 156,470
+     - `closure and ECO <2026-12-21-release.rst>`_
+   * - release build
+     - ``otaru_afc``
+     - GDS, sign-off FAIL (electrical)
+     - +0.357 in the flow and at sign-off
+     - 0
+     - +0.095 at sign-off
+     - 0
+     - 0; two partition pins over their slew limit
+     - 159,722
+     - `closure and ECO <2026-12-21-release.rst>`_
+   * - kit-update ECO
+     - ``afc_stream``
+     - GDS, sign-off PASS
+     - +0.161 in the flow, +0.161 at sign-off
+     - 0
+     - +0.045 at sign-off
+     - 0
+     - 0
+     - 595,880
+     - `closure and ECO <2026-12-21-release.rst>`_
+   * - kit-update ECO
+     - ``otaru_afc``
+     - GDS, sign-off FAIL (electrical)
+     - +0.087 in the flow and at sign-off
+     - 0
+     - +0.105 at sign-off
+     - 0
+     - 0; two partition pins over their slew limit
+     - 160,153
+     - `closure and ECO <2026-12-21-release.rst>`_
