@@ -30,6 +30,14 @@ stream_repair_settings := CORNERS='slow fast' SETUP_MARGIN=0.15 HOLD_MARGIN=0.1 
 # The top keeps half of every slew limit in hand. The diodes beside the partitions' pins load the far ends
 # of its long nets, and with 20% the extracted edges at two partition pins missed their 0.4 ns limit.
 top_repair_settings := CORNERS='slow fast' SETUP_MARGIN=0.05 HOLD_MARGIN=0.1 CAP_MARGIN=20 SLEW_MARGIN=50
+# The top then sizes up the drivers of partition inputs whose extracted edge exceeds 80% of the views' limit
+# (flow/edges.tcl): up to three rounds of finding and resizing, and a last look that only reports.
+top_edge_settings := EDGE_SHARE=0.8
+top_edge_rounds := (rm -f \$$BUILD_DIR/edges_*; for round in 1 2 3 4; do \
+	EDGE_STEP=find EDGE_ROUND=\$$round $(openroad) flow/edges.tcl || exit 1; \
+	[[ -s \$$BUILD_DIR/edges_\$$round.txt && \$$round -lt 4 ]] || break; \
+	EDGE_STEP=apply EDGE_ROUND=\$$round $(openroad) flow/edges.tcl || exit 1; \
+	done)
 stream_layers := ROUTING_LAYERS=Metal1-Metal5
 top_layers := ROUTING_LAYERS=Metal1-TopMetal1
 # Keep Metal1 for pin access, and leave Metal2 and Metal3 room for the detailed router. The top's east
@@ -185,10 +193,10 @@ extract-top: route-top
 		"$(openroad) flow/extract.tcl"
 
 repair-top: extract-top
-	@$(stage) $(top) repair $(top_dir)/repair.odb \
-		"flow/repair.tcl flow/common.tcl flow/corners.tcl $(top_dir)/route.odb $(top_dir)/route_slow.spef $(top_dir)/route_typ.spef $(top_dir)/route_fast.spef $(stream_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc constraints/$(top).repair.sdc" \
-		"SDC=constraints/$(top).repair.sdc PARTITION_DIR=$(stream_dir) $(top_layers) $(top_repair_settings)" \
-		"$(openroad) flow/repair.tcl"
+	@$(stage) $(top) repair "$(top_dir)/repair.odb $(top_dir)/edges_1.rpt" \
+		"flow/repair.tcl flow/edges.tcl flow/common.tcl flow/corners.tcl $(top_dir)/route.odb $(top_dir)/route_slow.spef $(top_dir)/route_typ.spef $(top_dir)/route_fast.spef $(stream_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc constraints/$(top).repair.sdc" \
+		"SDC=constraints/$(top).repair.sdc PARTITION_DIR=$(stream_dir) $(top_layers) $(top_repair_settings) $(top_edge_settings)" \
+		"$(openroad) flow/repair.tcl && $(top_edge_rounds)"
 
 finish-top: repair-top
 	@$(stage) $(top) finish "$(top_dir)/final.odb $(top_dir)/final.def $(top_dir)/final.v $(top_dir)/final.spef $(top_dir)/final.gds $(top_dir)/final.png" \

@@ -106,10 +106,10 @@ eco-extract-top: eco-swap-top
 		"$(openroad) flow/extract.tcl"
 
 eco-repair-top: eco-extract-top
-	@$(stage) $(top_eco) repair $(top_eco_dir)/repair.odb \
-		"flow/repair.tcl flow/common.tcl flow/corners.tcl $(top_eco_dir)/route.odb $(top_eco_dir)/route_slow.spef $(top_eco_dir)/route_typ.spef $(top_eco_dir)/route_fast.spef $(stream_eco_views) $(kit_update_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc constraints/$(top).repair.sdc" \
-		"LEVEL=$(top) SDC=constraints/$(top).repair.sdc PARTITION_DIR=$(stream_eco_dir) $(top_layers) $(top_repair_settings) $(kit_update_settings) LOCK_UNCHANGED=1" \
-		"$(openroad) flow/repair.tcl"
+	@$(stage) $(top_eco) repair "$(top_eco_dir)/repair.odb $(top_eco_dir)/edges_1.rpt" \
+		"flow/repair.tcl flow/edges.tcl flow/common.tcl flow/corners.tcl $(top_eco_dir)/route.odb $(top_eco_dir)/route_slow.spef $(top_eco_dir)/route_typ.spef $(top_eco_dir)/route_fast.spef $(stream_eco_views) $(kit_update_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc constraints/$(top).repair.sdc" \
+		"LEVEL=$(top) SDC=constraints/$(top).repair.sdc PARTITION_DIR=$(stream_eco_dir) $(top_layers) $(top_repair_settings) $(kit_update_settings) LOCK_UNCHANGED=1 $(top_edge_settings)" \
+		"$(openroad) flow/repair.tcl && $(top_edge_rounds)"
 
 eco-finish-top: eco-repair-top
 	@$(stage) $(top_eco) finish "$(top_eco_dir)/final.odb $(top_eco_dir)/final.def $(top_eco_dir)/final.v $(top_eco_dir)/final.spef $(top_eco_dir)/final.gds $(top_eco_dir)/final.png" \

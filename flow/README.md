@@ -33,6 +33,7 @@ Every OpenROAD run uses `THREADS` threads, 4 by default, so that repeated runs g
 | route | `route.tcl` | `route.odb` | guards the partitions' pins with diodes (top), routes globally and stops on overflow, repairs timing and antennas, and routes in detail |
 | extract | `extract.tcl` | `route_<corner>.spef` | extracts the routed wires with the kit's rules and writes one SPEF for each corner |
 | repair | `repair.tcl` | `repair.odb` | times the extracted wires at both corners, repairs load, slew, setup (by sizing, without pin swaps, which read better on the old wires than they route) and hold, routes the nets of every added, resized, moved or reconnected cell again and repairs their antennas |
+| repair, top | `repair.tcl`, then `edges.tcl` | `repair.odb`, `edges_<round>.rpt` | as above, and then in rounds: extracts the routed top, finds every partition input whose edge exceeds 80% of the views' 0.4 ns limit at either corner, sizes each such net's driver up to the smallest cell of its function that brings the edge under it (`EDGE_STEP=find`), legalizes the resized cells with every other cell held in place and routes their nets again (`EDGE_STEP=apply`); up to three rounds and a last look that only reports |
 | finish | `finish.tcl`, `stream.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final_<corner>.spef`, `final.gds`, `final.png` | places fill, writes the final views, extracts the wires and reports both corners, and streams the GDS |
 | abstract | `abstract.tcl` | `afc_stream.lef`, `afc_stream_<corner>.lib` | writes the partition's abstract and one timing view for each corner, each corner in a session of its own, from the routed database and its extracted wires, without the SDC's port drivers and derates, which the top applies itself, and limits every input's edge in the views to 0.4 ns, since they assume a sharp one |
 
@@ -83,7 +84,7 @@ The place stage writes `place_checks.rpt` and exits non-zero if any of these fai
 
 Utilization counts the standard cells without fill or decap, and the macros, over the core.
 
-Placement reports timing at the slow corner (1.08 V, 125 C) with 5% derates on cells and nets, 0.2 ns setup uncertainty and 50 ps hold uncertainty, with the clock still ideal. The later stages report the slow and the fast corner (1.32 V, -40 C for the cells, -55 C for the SRAM) in functional mode, with the clock propagated. The finish stage times the wires extracted with the kit's rules. `scan_en` and `test_mode` are free while the cells are placed and repaired, so that the scan enable gets a buffer tree, and held at 0 again for the report. The top's routed repair reads `constraints/otaru_afc.repair.sdc`, the functional SDC with both free: held at 0, the scan enable's nets carry no timing and `repair_design` leaves their edges alone, and one partition pin of the release build's first top missed its 0.4 ns slew limit that way. The partition's repair still reads the functional SDC, and its scan enable met every limit.
+Placement reports timing at the slow corner (1.08 V, 125 C) with 5% derates on cells and nets, 0.2 ns setup uncertainty and 50 ps hold uncertainty, with the clock still ideal. The later stages report the slow and the fast corner (1.32 V, -40 C for the cells, -55 C for the SRAM) in functional mode, with the clock propagated. The finish stage times the wires extracted with the kit's rules. `scan_en` and `test_mode` are free while the cells are placed and repaired, so that the scan enable gets a buffer tree, and held at 0 again for the report. The routed repair judges the nets that it buffers on their global routes, and routed, with the antenna diode beside the partition's pin, such a net can load its buffer more: in the release build's first pass two partition pins of the top read 0.566 and 0.498 ns at sign-off, and two of the ECO top 0.827 and 0.456 ns, each behind an `sg13g2_buf_1` that a repair had put in. The top's repair stage therefore extracts its routed result and sizes those drivers up (`edges.tcl`). The top's routed repair reads `constraints/otaru_afc.repair.sdc`, the functional SDC with both free: held at 0, the scan enable's nets carry no timing and `repair_design` leaves their edges alone, and one partition pin of the release build's first top missed its 0.4 ns slew limit that way. The partition's repair still reads the functional SDC, and its scan enable met every limit.
 
 ## Wire parasitics
 
@@ -99,7 +100,7 @@ The ECO keeps the frozen flow as it is. Each ECO level has a folder of its own (
 | --- | --- | --- |
 | eco | `eco.tcl` | removes the fill, replaces each banned cell by allowed cells of the same function, keeping its most critical input on one inverting stage, legalizes only the new cells, and routes their nets again |
 | extract | `extract.tcl` | extracts with the updated rules |
-| repair | `repair.tcl` | repairs load, slew, setup (by sizing) and hold on those wires, with every unchanged cell held in place (`LOCK_UNCHANGED`) |
+| repair | `repair.tcl` | repairs load, slew, setup (by sizing) and hold on those wires, with every unchanged cell held in place (`LOCK_UNCHANGED`); at the top, `edges.tcl` then sizes the drivers of partition inputs as in the frozen flow |
 | finish | `finish.tcl`, `stream.py` | fill, final views, extraction and GDS, as for the frozen level |
 | abstract | `abstract.tcl` | the ECO partition's views, which the top's ECO reads; their pins are compared with the frozen views |
 
