@@ -61,12 +61,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Spare gates conflict with the rule that every cell serves the function, and the ECO may move cells, so it does not need them.
      - minor
      - No spare gates are placed.
-     - ``scripts/cell_census`` on both levels' routed databases, frozen and after the ECO, which places every cell by its origin and fails on any other (run record *Closure and kit-update ECO*)
+     - ``scripts/cell_census`` on both levels' routed databases, frozen and after the ECO, which places every cell by its origin and fails on any other (run records *Closure and kit-update ECO* and *Release 1.0*)
    * - R11
      - An outline sized from placed cell area at 52% ends near 54% once clock-tree, hold and repair buffers are added.
      - minor
      - The outline is set at RTL freeze from the first routed run's cell area.
-     - the first routed partition (67.7%), from which the outline was set; ``scripts/check_floorplan.tcl``; the closure build routed the partition at 51.4%, below the target after tie cells were shared (run record *Closure and kit-update ECO*)
+     - the first routed partition (67.7%), from which the outline was set; ``scripts/check_floorplan.tcl``; the closure build and the release 1.0 build routed the partition at 51.4%, below the target after tie cells were shared (run records *Closure and kit-update ECO* and *Release 1.0*)
    * - R12
      - Setting ``FINGERS`` from the first cell count could be read as sizing logic to reach a figure.
      - minor

@@ -331,7 +331,7 @@ Register banks with a load enable are clock-gated by ``afc_clock_gate``, mapped 
 Sizing
 ------
 
-The plan's estimates were 17,000 cells per partition and 13,000 at the top, about 81,000 placed instances in all. ``FINGERS`` scales both, and stays 8. The design is larger, and its actual size, from the routed databases of the release build (run record *Closure and kit-update ECO*), is the plan from here on:
+The plan's estimates were 17,000 cells per partition and 13,000 at the top, about 81,000 placed instances in all. ``FINGERS`` scales both, and stays 8. The design is larger, and its actual size, from the routed databases of the first release build (run record *Closure and kit-update ECO*), which the release 1.0 build repeats cell for cell (run record *Release 1.0*), is the plan from here on:
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
-Closure and kit-update ECO (release 1.0)
-========================================
+Closure and kit-update ECO
+==========================
 
 The second full pass left the partition one check short (``rtl``) and the top waiting for it (``levels``). This run closed both, built the kit-update ECO on the frozen databases of both levels, and signed off all four configurations. The build folder was empty when ``make signoff THREADS=8`` started from a fresh clone at commit ``f012807``. Two faults that the run itself showed were fixed on the way (tie cells and the post-route repair, below), so the clone was moved to each fixed commit and ``make`` ran again, redoing exactly the stages whose inputs had changed. The databases of the record come from commit ``69ebf3d``: ``make -j2 gds eco THREADS=8``, then ``make signoff THREADS=8``. The RTL is that of commit ``3aebb4e``, the freeze. Slack is in ns, at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with 5% derates, 0.2 ns setup and 0.05 ns hold uncertainty.
 

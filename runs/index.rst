@@ -166,3 +166,43 @@ Each row is one flow run that decided something. The record beside it gives the 
      - 0; two partition pins over their slew limit
      - 160,153
      - `closure and ECO <2026-12-21-release.rst>`_
+   * - release 1.0
+     - ``afc_stream``
+     - GDS, sign-off PASS
+     - +0.010 in the flow and at sign-off
+     - 0
+     - +0.047 at sign-off
+     - 0
+     - 0
+     - 594,898
+     - `release 1.0 <2026-12-21-release-1.0.rst>`_
+   * - release 1.0
+     - ``otaru_afc``
+     - GDS, sign-off PASS
+     - +0.357 in the flow and at sign-off
+     - 0
+     - +0.095 at sign-off
+     - 0
+     - 0
+     - 159,727
+     - `release 1.0 <2026-12-21-release-1.0.rst>`_
+   * - release 1.0, kit-update ECO
+     - ``afc_stream``
+     - GDS, sign-off PASS
+     - +0.161 in the flow and at sign-off
+     - 0
+     - +0.045 at sign-off
+     - 0
+     - 0
+     - 595,880
+     - `release 1.0 <2026-12-21-release-1.0.rst>`_
+   * - release 1.0, kit-update ECO
+     - ``otaru_afc``
+     - GDS, sign-off PASS
+     - +0.084 in the flow and at sign-off
+     - 0
+     - +0.105 at sign-off
+     - 0
+     - 0
+     - 160,217
+     - `release 1.0 <2026-12-21-release-1.0.rst>`_
