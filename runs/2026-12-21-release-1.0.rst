@@ -175,3 +175,21 @@ At the flow's finish stage the worst setup path of both tops ends at ``u_timing1
 The stricter antenna deck of the sign-off command's notes was run with KLayout on both tops' GDS of this build, which hold the partitions' layout too, and on the partition's GDS of the first release build, whose database this build repeats. It is the kit's ``antenna.drc`` edited so that a net counts as protected only by a diode on it, not by a driver that only a higher metal joins, which the kit's deck credits. It reported no item on any of the three (about 15 minutes for each top, 25 for the partition). The same deck on both tops of the first release build reported none either.
 
 Not run on this build: the kit's extra DRC rules (sign-off runs the main rules on the partition, as its release does for a design of this size; the extra rules passed on the first release build's frozen partition GDS, whose database this build repeats, and were not run on the ECO partition).
+
+Repeat on a new machine
+-----------------------
+
+The build was repeated on a new machine of the same kind, with version 1.6d of the sign-off command: one ``make signoff THREADS=8`` from a fresh clone at commit ``bfe2e41``, which differs from ``0d06f3c`` only in the records and the pending list, into an empty build folder. It ended with status 0 after 3 hours 12 minutes. Every stage report gave the figures above (finish stages: partition +0.010 / +0.100 ns and 32,478 cells, top +0.357 / +0.095 ns and 9,825, ECO partition +0.161 / +0.102 ns and 32,597, ECO top +0.084 / +0.105 ns and 9,879), the edge rounds chose the same cells, the four whole runs gave the same verdicts and counts, ``runs/signoff.csv`` from their ``--record`` equalled the committed file, and the project's own checks gave the same figures.
+
+``signoff run --release`` then ran on each configuration of that build:
+
+.. code-block:: text
+
+   SIGNOFF PASS afc_stream: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS otaru_afc: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS afc_stream_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS otaru_afc_eco: 32 passed; not applicable: rebuilt, faults
+
+The release runs of the partitions left out the kit's extra DRC rules, as their notes say for a release of over 10,000 cells, and did not check density. ``make handoff THREADS=8`` then built every view of both levels and both databases from that build, and each pin order equalled the committed one but for its header line, which names the database that it was read from. A first ``make handoff`` with the default of four threads was stopped at the partition's placement, because ``THREADS`` is part of every stage's stamp and the stages began to run again. The run at eight threads ran the partition's first five stages again, found their databases equal to the build's, and left every later stage as built.
+
+The kit's extra rules were then run once on the ECO partition's GDS of this repeat, with ``signoff run --only drc`` on an uncommitted copy of ``signoff/afc_stream_eco.toml`` that sets ``extra_rules = true``. It passed, 3 of 3 items in 49 minutes, and its note says that density was not checked. With the first release build's run on the frozen partition, the extra rules have now passed on the partition's GDS of both databases. The stricter antenna deck was not run on this repeat.
