@@ -22,6 +22,13 @@ log=$build_dir/$stage.log
 threads=${THREADS:-4}
 mkdir -p "$build_dir"
 
+# Name the stage, the line and the command whenever the runner itself stops
+# Without this, a failure outside the stage's command ended make with only 'Error 1'.
+trap 'echo "stage $level $stage: FAILED in flow/stage.sh line $LINENO at \"$BASH_COMMAND\" (exit $?)" >&2' ERR
+for signal in HUP INT TERM; do
+    trap "echo \"stage \$level \$stage: stopped by SIG$signal\" >&2; exit 1" $signal
+done
+
 # Hash the inputs
 hash_inputs() {
     local file
@@ -68,8 +75,17 @@ env LEVEL="$level" BUILD_DIR="$build_dir" THREADS="$threads" TMPDIR=/tmp "${sett
     bash -c "$command" >"$log" 2>&1 || status=$?
 elapsed=$(( $(date +%s) - start ))
 if (( status != 0 )); then
-    grep -E '^(FAIL|Error|ERROR)|\[ERROR' "$log" | tail -n 5 >&2 || true
-    echo "stage $level $stage: FAILED after ${elapsed} s (exit $status), see $log" >&2
+    reason="exit $status"
+    (( status > 128 )) && reason="killed by signal $(( status - 128 )) ($(kill -l $(( status - 128 )) 2>/dev/null || echo unknown))"
+    echo "stage $level $stage: FAILED after ${elapsed} s, $reason, running: $command" >&2
+    errors=$(grep -E '^(FAIL|Error|ERROR)|\[ERROR' "$log" | tail -n 5 || true)
+    if [[ -n $errors ]]; then
+        echo "$errors" >&2
+    else
+        echo "stage $level $stage: no error line in $log; its last lines:" >&2
+        tail -n 5 "$log" >&2 || true
+    fi
+    echo "stage $level $stage: see $log" >&2
     exit 1
 fi
 for output in $outputs; do
