@@ -120,6 +120,11 @@ Sign-off counts a mutant as caught only when a run fails, and replaces one only 
      - control
      - the group-event register of the back end without its reset
      - argument
+   * - partition
+     - 103
+     - all
+     - finger 6's pending code record loading whenever the record write is absent (``record_write`` inverted in its enable)
+     - none yet (listed below)
 
 Caught by a run
 ~~~~~~~~~~~~~~~
@@ -139,5 +144,7 @@ Survivors that no port shows
 * A finger that moves while idle. A finger that is neither enabled nor armed then updates its position at every group. Its enable stays 0, because it takes the fetched enable, and the finger issues no group, clamp or report, since each of them is gated by that enable. The next assignment loads the position from the frame and the delay.
 * The second-sample phase register of the NCO loading in every cycle instead of once in each window. It takes the later sample's phase from ``phase_even`` and ``rotation_window``, which change only at a window start, so every extra load writes the value that the register already holds, and the phasor pair takes it at the next window start.
 * The group-event register of the back end without its reset. Its input is 0 throughout a core reset, so it clears at the first clock edge of the reset, and the synchronizer gives two. A code step or chip-0 load that it may still allow at that edge changes only a finger that the reset has stopped, and a finger runs again only after an assignment, which loads its whole code record.
+
+Mutant 103 of the partition was caught by run ``min_delay`` until the configuration address at the partition's east edge was clock-gated on ``cfg_valid`` (release 1.2). Before that, the address register followed the top's configuration bus in every cycle, so the mutant's pending register loaded the staging registers at times that other fingers' writes chose. Now the address holds the last written one, so the mutant loads the stage only while that address names finger 6, which is while finger 6's own record is being staged. Its pending record then takes staged fields before the record write instead of at it. This changes an output only if a group loads finger 6's pending record between the first staged field and the record write, which the configuration sender's boundary guard should prevent. That argument is not proven, and the testbench is locked for this release, so the mutant is listed as a survivor without an answer.
 
 Another seed can draw a mutant of either limit of ``sat16`` in the three reports, and it survives every run. A point is at most 512 in magnitude in each part, so a despread chip is at most 1,024 in magnitude, and a symbol, which has at most 256 chips, at most 262,144. The reduced values are then at most 4,097 in magnitude and every energy is below 16,790,000, so the early-minus-late report stays within 16,396 of zero and neither limit is ever reached. The same bound holds for ``rep_cross``, and ``rep_energy`` never reaches 65,535.

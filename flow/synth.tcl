@@ -67,7 +67,22 @@ set constraints [open $build_dir/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
-abc -script flow/abc_delay.script -liberty $cell_lib {*}$dont_use_args -constr $build_dir/abc.constr
+
+# Pin ABC's wire-load model to 30k, in a run-time copy of the cell library
+# ABC picks the model by the mapped area, and the partition's 188,942 um2 lay just under the 30k model's
+# bound of 190,512 um2. Gating ten more register groups crossed it, and the 50k model then added about
+# 4,000 buffers and larger gates. Both levels have always mapped with 30k.
+set stream [open $cell_lib]
+set text [read $stream]
+close $stream
+set pinned [regsub -line {^(\s*)default_wire_load : "[^"]*";$} $text {\1default_wire_load : "30k";} text]
+set unselected [regsub -line {^\s*default_wire_load_selection : "[^"]*";\n} $text {} text]
+if {$pinned != 1 || $unselected != 1} { fail "the cell library's wire-load defaults were not found" }
+set abc_lib $build_dir/abc_cells.lib
+set stream [open $abc_lib w]
+puts -nonewline $stream $text
+close $stream
+abc -script flow/abc_delay.script -liberty $abc_lib {*}$dont_use_args -constr $build_dir/abc.constr
 setundef -zero
 splitnets
 opt_clean -purge

@@ -42,12 +42,19 @@ module afc_config_sender (
     assign busy = waiting | sending;
 
     // capture the request
-    always @(posedge core_clk) begin
-        if (start) begin
-            request_carrier <= assign_carrier;
-            request_finger <= assign_finger;
-            finger_enable <= assign_enable;
-        end
+    wire request_clk;
+
+    afc_clock_gate u_request_gate (
+        .clk(core_clk),
+        .enable(start),
+        .test_enable(scan_en),
+        .gated_clk(request_clk)
+    );
+
+    always @(posedge request_clk) begin
+        request_carrier <= assign_carrier;
+        request_finger <= assign_finger;
+        finger_enable <= assign_enable;
     end
 
     always @(posedge core_clk or negedge rst_n) begin

@@ -226,7 +226,20 @@ module afc_core_registers (
     wire [7:0] flags0_next = (flags0 & ~flags0_clear) | {pstat_drop, pstat_gap};
     wire [3:0] flags1_next = (flags1 & ~flags1_clear) | pstat_clamp;
 
-    always @(posedge core_clk or negedge rst_n) begin
+    // Clock the flags only for a set or a clear. The alarm is the OR of the
+    // flags, so it holds with them. Open the gate during reset too, so that the
+    // reset value loads even where a simulator sees no reset edge.
+    wire flags_load = (|pstat_gap) | (|pstat_drop) | (|pstat_clamp) | select_flags0 | select_flags1;
+    wire flags_clk;
+
+    afc_clock_gate u_flags_gate (
+        .clk(core_clk),
+        .enable(flags_load | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(flags_clk)
+    );
+
+    always @(posedge flags_clk or negedge rst_n) begin
         if (!rst_n) begin
             flags0 <= 8'd0;
             flags1 <= 4'd0;

@@ -3,6 +3,7 @@
 module afc_derotator (
     input  wire              clk,
     input  wire              rst_n,
+    input  wire              scan_en,
     input  wire              pair_valid,
     input  wire [31:0]       pair_data,
     input  wire signed [7:0] cosine_even,
@@ -39,7 +40,17 @@ module afc_derotator (
     assign sum_i_odd = x_i_odd * cosine_odd + x_q_odd * sine_odd + 17'sd64;
     assign sum_q_odd = x_q_odd * cosine_odd - x_i_odd * sine_odd + 17'sd64;
 
-    always @(posedge clk) begin
+    // samples, read only with sample_valid
+    wire shifted_clk;
+
+    afc_clock_gate u_shifted_gate (
+        .clk(clk),
+        .enable(pair_valid),
+        .test_enable(scan_en),
+        .gated_clk(shifted_clk)
+    );
+
+    always @(posedge shifted_clk) begin
         shifted_i_even <= sum_i_even[16:7];
         shifted_q_even <= sum_q_even[16:7];
         shifted_i_odd <= sum_i_odd[16:7];

@@ -17,6 +17,7 @@ module afc_frequency_error (
     input  wire [15:0] rep_energy1,
     input  wire [15:0] rep_energy2,
     input  wire [15:0] rep_energy3,
+    input  wire [3:0]  rep_valid,
     output reg  [15:0] ferr,
     output reg         update
 );
@@ -52,10 +53,31 @@ module afc_frequency_error (
     reg        [16:0]      quotient;
     reg                    negative;
     reg        [4:0]       steps;
+    reg                    pair_report;
 
     // Add the streams of each carrier unmasked, because a partition drives rep_*
-    // to 0 outside its report cycles.
-    always @(posedge core_clk) begin
+    // to 0 outside its report cycles. The pair gate stays open for the cycle after
+    // a report, so that the pairs return to zero, and during reset, so that they
+    // start at zero.
+    wire report = |rep_valid;
+    wire pair_clk;
+
+    always @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_report <= 1'b0;
+        end else begin
+            pair_report <= report;
+        end
+    end
+
+    afc_clock_gate u_pair_gate (
+        .clk(core_clk),
+        .enable(report | pair_report | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(pair_clk)
+    );
+
+    always @(posedge pair_clk) begin
         cross_pair0 <= $signed({rep_cross0[15], rep_cross0}) + $signed({rep_cross1[15], rep_cross1});
         cross_pair1 <= $signed({rep_cross2[15], rep_cross2}) + $signed({rep_cross3[15], rep_cross3});
         energy_pair0 <= {1'b0, rep_energy0} + {1'b0, rep_energy1};
@@ -67,7 +89,18 @@ module afc_frequency_error (
     wire signed [WIDTH-1:0] cross_new = {{(WIDTH-17){cross_pair0[16]}}, cross_pair0} + {{(WIDTH-17){cross_pair1[16]}}, cross_pair1};
     wire        [WIDTH-1:0] energy_new = {{(WIDTH-17){1'b0}}, energy_pair0} + {{(WIDTH-17){1'b0}}, energy_pair1};
 
-    always @(posedge core_clk or negedge rst_n) begin
+    // The pairs are zero unless pair_report is set, so the sums hold outside the
+    // close and those cycles.
+    wire sum_clk;
+
+    afc_clock_gate u_sum_gate (
+        .clk(core_clk),
+        .enable(close | pair_report | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(sum_clk)
+    );
+
+    always @(posedge sum_clk or negedge rst_n) begin
         if (!rst_n) begin
             cross_sum <= {WIDTH{1'b0}};
             energy_sum <= {WIDTH{1'b0}};
@@ -108,13 +141,23 @@ module afc_frequency_error (
     wire             iterate = (steps > 5'd1);
     wire             finish = (steps == 5'd1);
 
-    always @(posedge core_clk or negedge rst_n) begin
+    wire steps_load = close | (steps != 5'd0);
+    wire steps_clk;
+
+    afc_clock_gate u_steps_gate (
+        .clk(core_clk),
+        .enable(steps_load | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(steps_clk)
+    );
+
+    always @(posedge steps_clk or negedge rst_n) begin
         if (!rst_n) begin
             steps <= 5'd0;
         end else begin
             if (close) begin
                 steps <= 5'd18;
-            end else if (steps != 5'd0) begin
+            end else begin
                 steps <= steps - 5'd1;
             end
         end

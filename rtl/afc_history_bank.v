@@ -3,6 +3,7 @@
 module afc_history_bank (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        test_mode,
     input  wire        read,
     input  wire        write,
@@ -14,6 +15,7 @@ module afc_history_bank (
     reg        bank_enable;
     reg        bank_write;
     reg        bank_read;
+    reg        read_done;
     reg [7:0]  bank_address;
     reg [63:0] bank_data;
     wire [63:0] bank_dout;
@@ -24,15 +26,30 @@ module afc_history_bank (
             bank_enable <= 1'b0;
             bank_write <= 1'b0;
             bank_read <= 1'b0;
+            read_done <= 1'b0;
         end else begin
             bank_enable <= read | write;
             bank_write <= write;
             bank_read <= read;
+            read_done <= bank_read;
         end
     end
 
     always @(posedge clk) begin
         bank_address <= address;
+    end
+
+    // write data, read by the macro only with bank_write
+    wire data_clk;
+
+    afc_clock_gate u_data_gate (
+        .clk(clk),
+        .enable(write),
+        .test_enable(scan_en),
+        .gated_clk(data_clk)
+    );
+
+    always @(posedge data_clk) begin
         bank_data <= write_data;
     end
 
@@ -57,8 +74,18 @@ module afc_history_bank (
         .A_BIST_BM(64'd0)
     );
 
-    // capture every word that the macro reads
-    always @(posedge clk) begin
+    // Capture the word in the cycle after the read. The macro output changes
+    // only on a read, so the capture holds in every other cycle.
+    wire read_clk;
+
+    afc_clock_gate u_read_gate (
+        .clk(clk),
+        .enable(read_done),
+        .test_enable(scan_en),
+        .gated_clk(read_clk)
+    );
+
+    always @(posedge read_clk) begin
         read_data <= bank_dout;
     end
 

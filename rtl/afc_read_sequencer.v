@@ -131,7 +131,18 @@ module afc_read_sequencer (
         end
     end
 
-    always @(posedge clk) begin
+    // Clock the copy in the early cycle, the one after the context loads, so
+    // that it follows the context exactly.
+    wire event_clk;
+
+    afc_clock_gate u_event_gate (
+        .clk(clk),
+        .enable(early),
+        .test_enable(scan_en),
+        .gated_clk(event_clk)
+    );
+
+    always @(posedge event_clk) begin
         event_finger <= context_finger;
         event_load <= context_load;
     end

@@ -44,6 +44,8 @@ module afc_stream #(
     reg [17:0] cfg_east_data;
 
     // westward pipeline
+    wire       rot_change;
+    reg        rot_changed;
     reg [15:0] rot_west1;
     reg [15:0] rot_west2;
     reg        step_west_valid;
@@ -124,26 +126,70 @@ module afc_stream #(
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             rot_east <= 16'd0;
-            rot_west1 <= 16'd0;
-            rot_west2 <= 16'd0;
+            rot_changed <= 1'b0;
             tim_east_valid <= 1'b0;
             step_west_valid <= 1'b0;
             cfg_east_valid <= 1'b0;
         end else begin
             rot_east <= rot_word;
-            rot_west1 <= rot_east;
-            rot_west2 <= rot_west1;
+            rot_changed <= rot_change;
             tim_east_valid <= tim_valid;
             step_west_valid <= tim_east_valid;
             cfg_east_valid <= cfg_valid;
         end
     end
 
-    always @(posedge core_clk) begin
+    // Compare rot_east rather than rot_word, to keep the compare off the input
+    // path. The gate then stays open a cycle longer for rot_west2.
+    wire rot_clk;
+
+    assign rot_change = (rot_east != rot_west1);
+
+    afc_clock_gate u_rot_gate (
+        .clk(core_clk),
+        .enable(rot_change | rot_changed | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(rot_clk)
+    );
+
+    always @(posedge rot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rot_west1 <= 16'd0;
+            rot_west2 <= 16'd0;
+        end else begin
+            rot_west1 <= rot_east;
+            rot_west2 <= rot_west1;
+        end
+    end
+
+    // timing steps, read only with their valid
+    wire step_clk;
+
+    afc_clock_gate u_step_gate (
+        .clk(core_clk),
+        .enable(tim_valid | tim_east_valid),
+        .test_enable(scan_en),
+        .gated_clk(step_clk)
+    );
+
+    always @(posedge step_clk) begin
         tim_east_finger <= tim_finger;
         tim_east_step <= tim_step;
         step_west_finger <= tim_east_finger;
         step_west_value <= tim_east_step;
+    end
+
+    // configuration beats, read only with their valid
+    wire cfg_clk;
+
+    afc_clock_gate u_cfg_gate (
+        .clk(core_clk),
+        .enable(cfg_valid),
+        .test_enable(scan_en),
+        .gated_clk(cfg_clk)
+    );
+
+    always @(posedge cfg_clk) begin
         cfg_east_addr <= cfg_addr;
         cfg_east_data <= cfg_data;
     end
@@ -178,6 +224,7 @@ module afc_stream #(
     afc_derotator u_derotator (
         .clk(core_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .pair_valid(pair_valid),
         .pair_data(pair_data),
         .cosine_even(cosine_even),
@@ -270,6 +317,7 @@ module afc_stream #(
     afc_history_bank u_bank0 (
         .clk(core_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .test_mode(test_mode),
         .read(bank0_read),
         .write(bank0_write),
@@ -281,6 +329,7 @@ module afc_stream #(
     afc_history_bank u_bank1 (
         .clk(core_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .test_mode(test_mode),
         .read(bank1_read),
         .write(bank1_write),
@@ -369,20 +418,38 @@ module afc_stream #(
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             chip_valid <= 1'b0;
-            chip_finger <= 4'd0;
-            chip_i <= 10'd0;
-            chip_q <= 10'd0;
             pstat_gap <= 1'b0;
             pstat_drop <= 1'b0;
             pstat_clamp <= 1'b0;
         end else begin
             chip_valid <= result_prompt;
-            chip_finger <= result_prompt ? result_finger : 4'd0;
-            chip_i <= result_prompt ? result_i : 10'd0;
-            chip_q <= result_prompt ? result_q : 10'd0;
             pstat_gap <= gap;
             pstat_drop <= drop;
             pstat_clamp <= clamp;
+        end
+    end
+
+    // Keep the chip gate open for the cycle after a chip, so that the data
+    // returns to zero. Open it during reset too, so that the reset value loads
+    // even where a simulator sees no reset edge (reset held from time zero).
+    wire chip_clk;
+
+    afc_clock_gate u_chip_gate (
+        .clk(core_clk),
+        .enable(result_prompt | chip_valid | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(chip_clk)
+    );
+
+    always @(posedge chip_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chip_finger <= 4'd0;
+            chip_i <= 10'd0;
+            chip_q <= 10'd0;
+        end else begin
+            chip_finger <= result_prompt ? result_finger : 4'd0;
+            chip_i <= result_prompt ? result_i : 10'd0;
+            chip_q <= result_prompt ? result_q : 10'd0;
         end
     end
 

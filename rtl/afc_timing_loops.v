@@ -3,6 +3,7 @@
 module afc_timing_loops (
     input  wire       core_clk,
     input  wire       rst_n,
+    input  wire       scan_en,
     input  wire       enable,
     input  wire [7:0] gain,
     input  wire       rep_valid_a,
@@ -29,15 +30,26 @@ module afc_timing_loops (
 
     // Add the two antennas unmasked, because a partition drives rep_* to 0
     // outside its report cycles. Both report the same finger in the same cycle.
+    // Each stage loads only with its valid, which is the only time it is read.
+    wire report = (rep_valid_a | rep_valid_b) & enable;
+    wire sum_clk;
+
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             sum_valid <= 1'b0;
         end else begin
-            sum_valid <= (rep_valid_a | rep_valid_b) & enable;
+            sum_valid <= report;
         end
     end
 
-    always @(posedge core_clk) begin
+    afc_clock_gate u_sum_gate (
+        .clk(core_clk),
+        .enable(report),
+        .test_enable(scan_en),
+        .gated_clk(sum_clk)
+    );
+
+    always @(posedge sum_clk) begin
         sum_finger <= rep_finger_a | rep_finger_b;
         error <= $signed({rep_el_a[15], rep_el_a}) + $signed({rep_el_b[15], rep_el_b});
     end
@@ -48,7 +60,16 @@ module afc_timing_loops (
     wire signed [7:0]  error_high = error[16:9];
     wire        [8:0]  error_low = error[8:0];
 
-    always @(posedge core_clk) begin
+    wire product_clk;
+
+    afc_clock_gate u_product_gate (
+        .clk(core_clk),
+        .enable(sum_valid),
+        .test_enable(scan_en),
+        .gated_clk(product_clk)
+    );
+
+    always @(posedge product_clk) begin
         product_finger <= sum_finger;
         product_low <= error_low * gain;
         product_high <= error_high * gain_signed;
@@ -57,7 +78,16 @@ module afc_timing_loops (
     // join the halves, round and drop the 12 fraction bits
     wire signed [24:0] product = (product_high <<< 9) + $signed({8'd0, product_low}) + 25'sd2048;
 
-    always @(posedge core_clk) begin
+    wire scaled_clk;
+
+    afc_clock_gate u_scaled_gate (
+        .clk(core_clk),
+        .enable(product_valid),
+        .test_enable(scan_en),
+        .gated_clk(scaled_clk)
+    );
+
+    always @(posedge scaled_clk) begin
         scaled_finger <= product_finger;
         correction <= product[24:12];
     end
@@ -87,7 +117,16 @@ module afc_timing_loops (
         end
     end
 
-    always @(posedge core_clk) begin
+    wire output_clk;
+
+    afc_clock_gate u_output_gate (
+        .clk(core_clk),
+        .enable(scaled_valid),
+        .test_enable(scan_en),
+        .gated_clk(output_clk)
+    );
+
+    always @(posedge output_clk) begin
         tim_finger <= scaled_finger;
         tim_step <= step;
     end

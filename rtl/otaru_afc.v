@@ -380,6 +380,7 @@ module otaru_afc (
     afc_timing_loops u_timing0 (
         .core_clk(core_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .enable(ctrl[0]),
         .gain(dll_gain),
         .rep_valid_a(stream0_rep_valid),
@@ -396,6 +397,7 @@ module otaru_afc (
     afc_timing_loops u_timing1 (
         .core_clk(core_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .enable(ctrl[0]),
         .gain(dll_gain),
         .rep_valid_a(stream2_rep_valid),
@@ -425,6 +427,7 @@ module otaru_afc (
         .rep_energy1(stream1_rep_energy),
         .rep_energy2(stream2_rep_energy),
         .rep_energy3(stream3_rep_energy),
+        .rep_valid({stream3_rep_valid, stream2_rep_valid, stream1_rep_valid, stream0_rep_valid}),
         .ferr(ferr),
         .update(update)
     );
@@ -446,39 +449,100 @@ module otaru_afc (
     // register the prompt chips once more at the east edge
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
+            chip0_valid <= 1'b0;
+            chip1_valid <= 1'b0;
+            chip2_valid <= 1'b0;
+            chip3_valid <= 1'b0;
+        end else begin
+            chip0_valid <= stream0_chip_valid;
+            chip1_valid <= stream1_chip_valid;
+            chip2_valid <= stream2_chip_valid;
+            chip3_valid <= stream3_chip_valid;
+        end
+    end
+
+    // A partition drives its chip data to 0 outside a chip, so each gate opens
+    // for the chip and the cycle after it. Open the gates during reset too, so
+    // that the reset value loads even where a simulator sees no reset edge
+    // (reset held from time zero).
+    wire chip0_clk;
+    wire chip1_clk;
+    wire chip2_clk;
+    wire chip3_clk;
+
+    afc_clock_gate u_chip0_gate (
+        .clk(core_clk),
+        .enable(stream0_chip_valid | chip0_valid | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(chip0_clk)
+    );
+
+    afc_clock_gate u_chip1_gate (
+        .clk(core_clk),
+        .enable(stream1_chip_valid | chip1_valid | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(chip1_clk)
+    );
+
+    afc_clock_gate u_chip2_gate (
+        .clk(core_clk),
+        .enable(stream2_chip_valid | chip2_valid | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(chip2_clk)
+    );
+
+    afc_clock_gate u_chip3_gate (
+        .clk(core_clk),
+        .enable(stream3_chip_valid | chip3_valid | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(chip3_clk)
+    );
+
+    always @(posedge chip0_clk or negedge rst_n) begin
+        if (!rst_n) begin
             chip0_i <= 10'd0;
             chip0_q <= 10'd0;
             chip0_finger <= 4'd0;
-            chip0_valid <= 1'b0;
-            chip1_i <= 10'd0;
-            chip1_q <= 10'd0;
-            chip1_finger <= 4'd0;
-            chip1_valid <= 1'b0;
-            chip2_i <= 10'd0;
-            chip2_q <= 10'd0;
-            chip2_finger <= 4'd0;
-            chip2_valid <= 1'b0;
-            chip3_i <= 10'd0;
-            chip3_q <= 10'd0;
-            chip3_finger <= 4'd0;
-            chip3_valid <= 1'b0;
         end else begin
             chip0_i <= stream0_chip_i;
             chip0_q <= stream0_chip_q;
             chip0_finger <= stream0_chip_finger;
-            chip0_valid <= stream0_chip_valid;
+        end
+    end
+
+    always @(posedge chip1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chip1_i <= 10'd0;
+            chip1_q <= 10'd0;
+            chip1_finger <= 4'd0;
+        end else begin
             chip1_i <= stream1_chip_i;
             chip1_q <= stream1_chip_q;
             chip1_finger <= stream1_chip_finger;
-            chip1_valid <= stream1_chip_valid;
+        end
+    end
+
+    always @(posedge chip2_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chip2_i <= 10'd0;
+            chip2_q <= 10'd0;
+            chip2_finger <= 4'd0;
+        end else begin
             chip2_i <= stream2_chip_i;
             chip2_q <= stream2_chip_q;
             chip2_finger <= stream2_chip_finger;
-            chip2_valid <= stream2_chip_valid;
+        end
+    end
+
+    always @(posedge chip3_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chip3_i <= 10'd0;
+            chip3_q <= 10'd0;
+            chip3_finger <= 4'd0;
+        end else begin
             chip3_i <= stream3_chip_i;
             chip3_q <= stream3_chip_q;
             chip3_finger <= stream3_chip_finger;
-            chip3_valid <= stream3_chip_valid;
         end
     end
 
