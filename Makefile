@@ -104,7 +104,7 @@ stitch-stream: place-stream
 
 cts-stream: stitch-stream
 	@$(stage) $(stream) cts $(stream_dir)/cts.odb \
-		"flow/cts.tcl flow/common.tcl flow/corners.tcl $(stream_dir)/stitch.odb $(kit_views) $(corner_views) constraints/$(stream).func.sdc" \
+		"flow/cts.tcl flow/clock_sizing.tcl flow/common.tcl flow/corners.tcl $(stream_dir)/stitch.odb $(kit_views) $(corner_views) constraints/$(stream).func.sdc" \
 		"SDC=constraints/$(stream).func.sdc $(stream_layers) $(stream_repair_settings)" \
 		"$(openroad) flow/cts.tcl"
 
@@ -181,7 +181,7 @@ stitch-top: place-top
 
 cts-top: stitch-top
 	@$(stage) $(top) cts $(top_dir)/cts.odb \
-		"flow/cts.tcl flow/common.tcl flow/corners.tcl $(top_dir)/stitch.odb $(stream_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc" \
+		"flow/cts.tcl flow/clock_sizing.tcl flow/common.tcl flow/corners.tcl $(top_dir)/stitch.odb $(stream_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc" \
 		"PARTITION_DIR=$(stream_dir) SDC=constraints/$(top).func.sdc $(top_layers) $(top_repair_settings)" \
 		"$(openroad) flow/cts.tcl"
 
@@ -234,11 +234,16 @@ signoff: gds
 
 # Further checks
 
+# Clock insertion windows in ns, LEVEL:[CLOCK:]CORNER:MIN:MAX, from the clock plan in the specification
+clock_insertion := afc_stream:slow:1.5:2.9 afc_stream:fast:0.7:1.45 otaru_afc:slow:2.5:4.3 otaru_afc:fast:1.1:2.1 \
+	otaru_afc:ring_clk:slow:0.5:2.0 otaru_afc:ring_clk:fast:0.2:1.0
+
 checks:
 	status=0; \
 	scripts/four_state_sim || status=1; \
 	scripts/latency_probe || status=1; \
 	scripts/flat_timing_run || status=1; \
+	CLOCK_INSERTION='$(clock_insertion)' scripts/clock_tree_report || status=1; \
 	scripts/scan_shift_sim --level afc_stream --source build/afc_stream/final.v || status=1; \
 	scripts/scan_shift_sim --level otaru_afc --source build/otaru_afc/final.v --partition-source build/afc_stream/final.v || status=1; \
 	scripts/cell_census --database build/afc_stream/final.odb --synth build/afc_stream/synth.v || status=1; \
@@ -251,6 +256,7 @@ checks-eco:
 	scripts/banned_cells build/afc_stream_eco/final.v build/otaru_afc_eco/final.v || status=1; \
 	scripts/four_state_sim --eco || status=1; \
 	scripts/flat_timing_run --eco || status=1; \
+	CLOCK_INSERTION='$(clock_insertion)' scripts/clock_tree_report --eco || status=1; \
 	scripts/scan_shift_sim --eco --level afc_stream || status=1; \
 	scripts/scan_shift_sim --eco --level otaru_afc || status=1; \
 	scripts/cell_census --database build/afc_stream_eco/final.odb --synth build/afc_stream/synth.v || status=1; \
@@ -263,6 +269,7 @@ checks-cases:
 	scripts/latency_probe --expect-fail latency_tight_limits
 	scripts/latency_probe --expect-fail latency_extra_stage
 	scripts/flat_timing_run --expect-fail flat_timing_tight_clock
+	scripts/clock_tree_report --expect-fail clock_tree_slow_buffer
 	scripts/scan_shift_sim --level afc_stream --expect-fail scan_broken_chain
 	python3 flow/kit_update.py --expect-fail kit_update_no_topmetal1
 	python3 flow/kit_update.py --expect-fail kit_update_no_mux4
@@ -276,6 +283,14 @@ checks-cases:
 	flow/handoff_sdc.sh LEVEL=afc_stream DATABASE=frozen SOURCE_DIR=build/afc_stream WORK=build/checks/handoff_sdc_case \
 		--expect-fail handoff_sdc_late_sample --sdc build/handoff/frozen/afc_stream/afc_stream.func.fast.sdc
 	scripts/liberty_cases
+
+# Clock tree figures of the frozen and the ECO databases, against the skew and insertion targets
+.PHONY: clock-report
+clock-report:
+	status=0; \
+	CLOCK_INSERTION='$(clock_insertion)' scripts/clock_tree_report || status=1; \
+	CLOCK_INSERTION='$(clock_insertion)' scripts/clock_tree_report --eco || status=1; \
+	exit $$status
 
 # Checks and generated test cases
 

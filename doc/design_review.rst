@@ -82,3 +82,53 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - The minimum delay is derived from the last cycle of the word's second window plus the eight-cycle write latency, which covers every arrival phase and zero-filled words: 1.5 chips.
      - ``min_delay`` (all nine phases and missing beats)
+
+Clock plan of release 1.2
+-------------------------
+
+The clock plan (specification, *Clock trees* and *Clock gating*) changed the architecture, so it was reviewed the same way before it was built, by a reviewer who had no part in it and who received only the requirements and the specification. The reviewer worked the cases through with the kit's Liberty tables. The findings below were checked against the placed partition of the first trial build, and the plan was changed where a fix is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - An ``sg13g2_slgcp_1`` gate that drives eight ``sg13g2_buf_4`` leaves and 100 um of wire (58 fF) gives an edge of 0.375 ns and a delay of 0.41 ns at the slow corner. The gate has one size, so the plan's upsizing cannot act, and the gate's own arc is left out of the latency that the builder balances.
+     - serious
+     - The builder gives every gate one buffer, the root of the gate's own subtree, placed beside it. On the placed partition every one of the 102 gates drives exactly one buffer, with an edge of at most 0.15 ns at the slow corner, and the gated and ungated registers' median latencies agree within 5 ps, so the gate's arc is inside the balance. The plan now says so.
+     - ``scripts/clock_tree_report`` (skew over gated and ungated registers); sign-off's clock-pin slew check
+   * - C2
+     - The gates and the SRAM clock pins hang on the builder's second tree from the root, so a gated register and an ungated neighbour share only the root. A path between them (``read_data`` into the alignment registers, the bank addresses into ``A_CLK``) gets no common-path credit and takes up to 2 x 5% x 2.7 = 0.27 ns of derate at the slow corner, where a shared local branch would take about 0.04 ns.
+     - serious
+     - No change to the topology in this release, because the builder has no option to tap gates from the register tree. Setup and hold repair run with the derates applied, so these paths are repaired with the full pessimism, and the plan now states the figure.
+     - setup and hold at both corners in sign-off and in the flow's repair
+   * - C3
+     - The top reads a partition's insertion delay from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its view, which the 5% derate does not touch, so a top-to-partition hold path that the top repairs to its 0.1 ns margin sees about 0.05 x 2.7 = 0.135 ns less pessimism at the slow corner than flat timing gives it.
+     - serious
+     - Flat timing of both netlists with the partition's own extracted wires times these paths with every derate, and the release is signed off only when it passes at both corners.
+     - ``scripts/flat_timing_run`` on the frozen and the ECO databases
+   * - C4
+     - With ``A_CLK`` balanced with the registers, the SRAM's address and data inputs need up to 0.85 ns of hold at the slow corner against a register clock-to-output of 0.35 ns, so about 150 pins of each partition need delay cells.
+     - minor
+     - No change. An ``A_CLK`` about 0.5 ns early would remove most of these cells and add as much to the read path, but it would put the SRAMs outside the skew target of 0.40 ns over every register and SRAM clock pin. The hold cells are counted in the run record.
+     - hold repair in the flow; hold at both corners in sign-off
+   * - C5
+     - The top's root is on the north edge and partition 3's clock pin about 1.8 mm from it. If each partition were tapped at its own shortest ``L_pin``, the partitions' port registers would end up about 1.1 ns apart, and ``rot_word`` feeds all four. A top insertion limit of 4.0 ns is below the farthest ``L_pin`` plus the partition's 2.9 ns.
+     - minor
+     - The plan sets one ``L_pin`` for all four partitions, that of the farthest pin, which the builder's balance gives, and the top's insertion limit becomes that ``L_pin`` plus the partition's limit.
+     - ``scripts/clock_tree_report`` (pair skew, flat, at both corners)
+   * - C6
+     - ``scan_en`` is held constant in both sign-off modes, so its fall after the last shift edge, to the gates' test enables and the flip-flops' scan enables, is timed in no mode before the first capture edge.
+     - minor
+     - The plan states the tester timing: ``scan_en`` falls at least one shift period (50 ns) before the capture edge. The top's repair constraints time ``scan_en`` as a functional input with the 3.3 ns budget, which covers its path to the top's own flip-flops but not inside a partition. A capture mode is not among the specification's modes, so the partition's side stays untimed and is listed as a limitation.
+     - not covered inside the partitions (listed in the integration guide)
+   * - C7
+     - The plan's sink counts (102 gates and 4,406 flip-flops in a partition, 472 ungated registers and 25 gates at the top) disagree with the gating table, and the leaf load of about 25 fF leaves out that eight clock pins alone are 22 fF.
+     - minor
+     - The counts are taken from the synthesized netlists of the gated RTL, and the leaf load is given as 40 to 50 fF with the wire, which ``sg13g2_buf_4`` still drives within the 0.12 ns edge.
+     - the clock-tree stage's reports

@@ -16,16 +16,21 @@ set parasitics_source -placement
 # builder puts the clock gates on the macros' tree, whose clusters it otherwise lets span 1.5 mm, which
 # left 1.3 ns of skew, so their clusters are held to the registers' size. The tree gets no non-default
 # rule, since repair_timing after such a tree stops with ODB-0445. At the top the partitions' clock pins
-# are sinks whose insertion delay their Liberty views give.
+# are sinks whose insertion delay their Liberty views give. Dummy loads are left out, and the sizes are
+# set by load below, since the builder sizes every buffer alike.
 clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 50 \
     -macro_clustering_size 8 \
     -macro_clustering_max_diameter 50 \
-    -distance_between_buffers 100 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -distance_between_buffers 200 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 \
+    -tree_buf sg13g2_buf_16 \
+    -sink_clustering_buffer sg13g2_buf_4 \
+    -balance_levels \
+    -dont_use_dummy_load \
     -repair_clock_nets \
     -apply_ndr none
 
@@ -50,7 +55,7 @@ foreach net [[ord::get_db_block] getNets] {
     for {set first 0} {$first < [llength $loads]} {incr first $size} {
         set pins {}
         foreach load [lrange $loads $first [expr {$first + $size - 1}]] { lappend pins [lindex $load 1] }
-        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] \
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
             -buffer_name clksplit_${split}_$group -net_name clksplit_net_${split}_$group
         incr group
     }
@@ -64,6 +69,26 @@ detailed_placement
 # Repair runs in functional mode, as sign-off's first mode. The scan flops check SCD whatever scan_en
 # holds, so the shift paths get hold repair too.
 read_constraints_after_tree
+estimate_parasitics -placement
+
+# Size the clock buffers by load
+# A leaf drives at most 8 sinks within 50 um, which sg13g2_buf_4 drives with an edge of about 60 ps at
+# the slow corner, and a branch drives at most 8 buffers. Any net whose edge still exceeds 0.12 ns at the
+# slow corner gets the next size, which keeps the typical corner well inside the 150 ps limit.
+source flow/clock_sizing.tcl
+set clock_ladder {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+buffer_branch_sinks sg13g2_buf_4
+size_clock_classes sg13g2_buf_4 sg13g2_buf_8
+upsize_slow_clock_nets $clock_ladder 0.12
+
+# Balance the sizes against the latency of the sinks below, branches first and then leaves
+# The builder's branches differ by up to 0.2 ns at the slow corner (a whole gated subtree, such as the
+# history write word's, arrives early), which no leaf size can make up.
+trim_clock_branches [lrange $clock_ladder 1 end] 0.06
+trim_clock_leaves $clock_ladder 0.08
+upsize_slow_clock_nets $clock_ladder 0.12
+global_connect
+detailed_placement
 estimate_parasitics -placement
 report_to $build_dir/cts_tree.rpt {
     report_clock_skew

@@ -1,0 +1,256 @@
+# Clock buffer sizing
+
+# List the clock buffers, each with a flag that is set when it drives no other buffer
+proc clock_buffers {} {
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        if {[[$output getNet] getSigType] ne "CLOCK"} continue
+        set leaf 1
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} { set leaf 0 }
+        }
+        lappend buffers [list $inst $leaf]
+    }
+    return $buffers
+}
+
+# Find clock-tree pins by name through a map, since get_pins takes about 10 ms for each escaped name
+proc map_clock_pins {} {
+    set ::clock_pin_map {}
+    foreach pin [get_pins -hierarchical {*/CLK */A_CLK */A}] {
+        dict set ::clock_pin_map [get_full_name $pin] $pin
+    }
+}
+
+proc find_clock_pin {name} {
+    if {[dict exists $::clock_pin_map $name]} { return [dict get $::clock_pin_map $name] }
+    return [get_pins $name]
+}
+
+proc load_pins {net} {
+    set pins {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} { lappend pins [find_clock_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"] }
+    }
+    return $pins
+}
+
+proc worst_load_slew {net} {
+    set worst 0
+    foreach pin [load_pins $net] {
+        set slew [get_property $pin slew_max_rise]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+proc resize {inst master} {
+    if {[[$inst getMaster] getName] eq $master} { return 0 }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $master] 0]
+    return 1
+}
+
+# Give the registers that the builder hangs on a branch net a leaf buffer of their own
+# Such a register sees one stage less than its neighbours: finger 7's armed flag arrived 0.06 ns ahead of
+# every other sink of the first trial partition, routed, at the slow corner.
+proc buffer_branch_sinks {master} {
+    set count 0
+    foreach item [clock_buffers] {
+        lassign $item inst leaf
+        if {$leaf} continue
+        set net [[$inst findITerm X] getNet]
+        set pins {}
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set load_master [[[$load getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $load_master] || [string match *slgcp* $load_master]} continue
+            if {$load_master eq $::partition} continue
+            lappend pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        }
+        if {$pins eq {}} continue
+        insert_buffer -buffer_cell $master -load_pins [get_pins $pins] \
+            -buffer_name clkleaf_$count -net_name clkleaf_net_$count
+        incr count
+    }
+    puts "clock sizing: $count branch nets gave their registers a leaf buffer"
+}
+
+# Give every leaf buffer one size and every branch buffer another
+proc size_clock_classes {leaf_master branch_master} {
+    set changed 0
+    foreach item [clock_buffers] {
+        lassign $item inst leaf
+        incr changed [resize $inst [expr {$leaf ? $leaf_master : $branch_master}]]
+    }
+    estimate_parasitics -placement
+    puts "clock sizing: $changed buffers set to $leaf_master at the leaves and $branch_master above"
+}
+
+# Upsize every clock buffer whose edge at a load exceeds the limit, one step a round
+proc upsize_slow_clock_nets {ladder limit} {
+    for {set round 1} {$round <= 3} {incr round} {
+        map_clock_pins
+        set slow {}
+        foreach item [clock_buffers] {
+            set inst [lindex $item 0]
+            if {[worst_load_slew [[$inst findITerm X] getNet]] > $limit} { lappend slow $inst }
+        }
+        set changed 0
+        foreach inst $slow {
+            set index [lsearch $ladder [[$inst getMaster] getName]]
+            if {$index < 0 || $index == [llength $ladder] - 1} continue
+            incr changed [resize $inst [lindex $ladder [expr {$index + 1}]]]
+        }
+        estimate_parasitics -placement
+        puts "clock sizing: round $round upsized $changed buffers with an edge over $limit ns"
+        if {$changed == 0} return
+    }
+}
+
+# Register and SRAM clock pins that a buffer drives, with their clock and latency
+# A partition's clock pin is left out, since the builder places it by the insertion delay of its view.
+proc leaf_sinks {inst} {
+    set sinks {}
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set master [[[$load getInst] getMaster] getName]
+        if {[string match *slgcp* $master] || $master eq $::partition} continue
+        set pin [find_clock_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} continue
+        lappend sinks [list [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]]
+    }
+    return $sinks
+}
+
+# Step leaf buffers up or down the ladder until their sinks lie within a band around their clock's median
+# The tree builder balances in coarse steps, and the classes above move its branches by different amounts.
+proc trim_clock_leaves {ladder band} {
+    for {set round 1} {$round <= 4} {incr round} {
+        map_clock_pins
+        set leaves {}
+        set latencies {}
+        foreach item [clock_buffers] {
+            lassign $item inst leaf
+            if {!$leaf} continue
+            set sinks [leaf_sinks $inst]
+            if {$sinks eq {}} continue
+            set clock [lindex $sinks 0 0]
+            set values {}
+            foreach sink $sinks { lappend values [lindex $sink 1] }
+            lappend leaves [list $inst $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+            dict lappend latencies $clock {*}$values
+        }
+        set changed 0
+        foreach item $leaves {
+            lassign $item inst clock early late
+            set values [lsort -real [dict get $latencies $clock]]
+            set median [lindex $values [expr {[llength $values] / 2}]]
+            set index [lsearch $ladder [[$inst getMaster] getName]]
+            if {$index < 0} continue
+            if {$late > $median + $band && $index < [llength $ladder] - 1} {
+                incr changed [resize $inst [lindex $ladder [expr {$index + 1}]]]
+            } elseif {$early < $median - $band && $index > 0} {
+                incr changed [resize $inst [lindex $ladder [expr {$index - 1}]]]
+            }
+        }
+        estimate_parasitics -placement
+        foreach clock [dict keys $latencies] {
+            set values [lsort -real [dict get $latencies $clock]]
+            puts [format "clock sizing: round %d, %s sinks from %.3f to %.3f ns before it, %d leaves resized" \
+                $round $clock [lindex $values 0] [lindex $values end] $changed]
+        }
+        if {$changed == 0} return
+    }
+}
+
+
+# Clock latencies of the registers and SRAMs below every clock buffer, through the clock gates
+proc subtree_latencies {} {
+    map_clock_pins
+    set parent {}
+    set below {}
+    foreach item [clock_buffers] {
+        set inst [lindex $item 0]
+        set name [$inst getName]
+        dict set below $name {}
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set master [[[$load getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                dict set parent [[$load getInst] getName] $name
+            } elseif {[string match *slgcp* $master]} {
+                set gated [[[$load getInst] findITerm GCLK] getNet]
+                if {$gated eq "NULL"} continue
+                foreach gated_load [$gated getITerms] {
+                    if {[$gated_load isInputSignal]} { dict set parent [[$gated_load getInst] getName] $name }
+                }
+            } elseif {$master ne $::partition} {
+                set pin [find_clock_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+                set clocks [get_property $pin clocks]
+                if {[llength $clocks] != 1} continue
+                dict lappend below $name [list [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]]
+            }
+        }
+    }
+
+    # Pass each buffer's sinks up to its parent, deepest buffers first
+    set depths {}
+    foreach name [dict keys $below] {
+        set depth 0
+        set up $name
+        while {[dict exists $parent $up]} {
+            set up [dict get $parent $up]
+            incr depth
+        }
+        lappend depths [list $depth $name]
+    }
+    foreach item [lsort -integer -decreasing -index 0 $depths] {
+        set name [lindex $item 1]
+        if {![dict exists $parent $name]} continue
+        set up [dict get $parent $name]
+        if {![dict exists $below $up]} continue
+        dict set below $up [concat [dict get $below $up] [dict get $below $name]]
+    }
+    return [list $below $depths]
+}
+
+# Step branch buffers up or down the ladder, one level a round from the root, until the median of the
+# sinks below each lies within a band around its clock's median
+# Leaves balance only the sinks of one cluster, and the spread across clusters comes from the branches.
+proc trim_clock_branches {ladder band} {
+    lassign [subtree_latencies] below depths
+    set levels [lsort -unique -integer [lmap item $depths {lindex $item 0}]]
+    foreach level [lrange $levels 1 end-1] {
+        lassign [subtree_latencies] below depths
+        set all {}
+        dict for {name sinks} $below {
+            foreach sink $sinks { dict lappend all [lindex $sink 0] [lindex $sink 1] }
+        }
+        set changed 0
+        foreach item $depths {
+            lassign $item depth name
+            if {$depth != $level} continue
+            set sinks [dict get $below $name]
+            if {$sinks eq {}} continue
+            set clock [lindex $sinks 0 0]
+            set values [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+            set median [lindex $values [expr {[llength $values] / 2}]]
+            set reference [lsort -real [dict get $all $clock]]
+            set center [lindex $reference [expr {[llength $reference] / 2}]]
+            set inst [[ord::get_db_block] findInst $name]
+            set index [lsearch $ladder [[$inst getMaster] getName]]
+            if {$index < 0} continue
+            if {$median > $center + $band && $index < [llength $ladder] - 1} {
+                incr changed [resize $inst [lindex $ladder [expr {$index + 1}]]]
+            } elseif {$median < $center - $band && $index > 0} {
+                incr changed [resize $inst [lindex $ladder [expr {$index - 1}]]]
+            }
+        }
+        estimate_parasitics -placement
+        puts "clock sizing: level $level, $changed branch buffers resized"
+    }
+}
