@@ -22,6 +22,16 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Load every data input with the chip's route to it, in setup only
+# The chip drives each data input through up to 1 mm of route, whose far end sees chip_input_edge from the
+# sg13g2_buf_4 at the slow corner. A lumped chip_route_load gives the buffer that edge at the pins. Hold
+# keeps the sharp edge of a pin with no route, its worse case. The hand-off gives every data input
+# chip_input_edge as its limit in the timing views, and takes chip_route_load back out of their input
+# capacitance, which write_timing_model counts in.
+set chip_input_edge 0.375
+set chip_route_load 0.230
+set_load -max $chip_route_load [all_inputs -no_clocks]
+
 # budgets count from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

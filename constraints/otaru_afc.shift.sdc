@@ -22,6 +22,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Load every data input with the chip's route to it, in setup only, as in functional mode
+set_load -max 0.230 [all_inputs -no_clocks]
+
 # budgets count from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

@@ -47,6 +47,44 @@ Every clock has 0.2 ns of setup and 0.05 ns of hold uncertainty. Cell and net de
 
 Port budgets are counted from the mean clock arrival at the level's own registers. Each SDC sources ``/opt/signoff/sdc.tcl`` after the clocks, case analysis, drivers and loads, and takes the clock and reference pin from ``at_mean_arrival``. Before the clock tree is built this gives the clock alone. You must source the SDC again once the tree is built, with ``clock_tree_built`` set to 1, so that the budgets move to the registers' mean arrival before timing repair.
 
+Chip input edge
+~~~~~~~~~~~~~~~
+
+The chip drives each data input of the top through a route of its own, and the top is timed with the edge that such a route gives. The assumed route is 1 mm long, half on Metal3 and half on Metal4, driven by an ``sg13g2_buf_4`` whose own input edge is 0.1 ns. The kit's per-layer estimates give 1.543 and 0.631 ohm/um and 0.183 and 0.166 fF/um on the two layers, so the route has 1.09 kohm and, with the 12% of extra capacitance of the slow corner, 0.196 pF. OpenSTA, with the kit's Liberty at the slow corner (1.08 V, 125 C), gives these edges with an ``sg13g2_buf_1`` at the far end, as the top's port buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route model
+     - edge at the driver
+     - edge at the pin
+   * - 0.196 pF, lumped
+     - 0.327 ns
+     - 0.327 ns
+   * - 20 RC sections
+     - 0.321 ns
+     - 0.375 ns
+
+The chip input edge is therefore 0.375 ns at the slow corner (rising, the falling edge is 0.329 ns), close to the 0.4 ns that the partition's views allow.
+
+Both top SDCs keep ``sg13g2_buf_4`` as the driving cell of every data input and add the route as ``set_load -max 0.230`` on every input but the clocks. A lumped 0.230 pF is the load at which the buffer gives the chip input edge at the pins of the routed top, whose own stub and port buffer come on top of it. The load applies to setup only, because a pin driven without a route sees a sharper edge and an earlier arrival, which is the worse case for hold. The clock pins keep their ``sg13g2_buf_8`` without a route. On the release 1.1 database the edges at the slow corner are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - edge at the pin
+   * - the other 151 inputs
+     - 0.375 to 0.377 ns
+   * - ``test_mode``
+     - 0.399 ns
+   * - ``scan_en``
+     - 0.405 ns
+   * - ``core_rst_n``
+     - 0.459 ns
+
+``core_rst_n``, ``scan_en`` and ``test_mode`` run a long way inside the top before their first buffer, so they load the route more. The top's timing views give every data input the chip input edge as its ``max_transition``, at all three corners, and every clock pin the edge of its ``sg13g2_buf_8``. A data input's capacitance in the views is the pin's own, without the route. Both figures are set once, as ``chip_input_edge`` and ``chip_route_load`` in ``constraints/otaru_afc.func.sdc``, which the hand-off reads. You must keep the edge at every data input within 0.375 ns at the slow corner. An ``sg13g2_buf_4`` over 1 mm of Metal3 and Metal4 is at that limit, so drive ``core_rst_n``, ``scan_en`` and ``test_mode``, and any pin with a longer route, with a stronger cell or over a shorter route.
+
 Top ports
 ---------
 

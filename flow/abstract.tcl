@@ -40,11 +40,11 @@ puts -nonewline $stream $text
 close $stream
 puts "abstract: wrote $path, with an edge limit on $limited input pins and buses"
 
-# Write the LEF once, in the slow session, with the antenna figures of every signal pin
+# Write the LEF once, in the slow session, with the antenna figures and the wire areas of every signal pin
 if {$corner eq "slow"} {
     source flow/antenna_lef.tcl
     write_abstract_lef -bloat_occupied_layers $build_dir/$partition.lef
     set areas [read_antenna_areas [list $kit/lef/sg13g2_stdcell.lef $kit/lef/$sram.lef]]
-    set count [write_lef_antennas $build_dir/$partition.lef [pin_antenna_areas $areas]]
+    set count [write_lef_antennas $build_dir/$partition.lef [pin_antenna_areas $areas] [pin_wire_areas]]
     puts "abstract: wrote $build_dir/$partition.lef, with antenna figures on $count pins"
 }

@@ -67,8 +67,59 @@ proc pin_antenna_areas {areas} {
     return $figures
 }
 
+# Sum the metal and cut area of each signal pin's net inside the loaded block: {pin {layer um2 ...}}
+# Every wire and via of the net counts, their metal enclosures too, and overlaps are counted twice. Behind
+# a buffered input that is the wire to its buffer, and behind an output the wire from its driver. The pin's
+# own shape is left out, since the LEF's port already gives it.
+proc pin_wire_areas {} {
+    set block [ord::get_db_block]
+    set scale [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+    set figures {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set wire [[$bterm getNet] getWire]
+        if {$wire eq "NULL"} { fail "pin $name has no routed wire" }
+        set boxes {}
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set shape [odb::dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set piece [$shape cget -shape]
+                if {![$piece isVia]} {
+                    lappend boxes [$piece getTechLayer] [expr {[$piece getDX] * [$piece getDY]}]
+                    continue
+                }
+                set via [$piece getTechVia]
+                if {$via eq "NULL"} { set via [$piece getVia] }
+                foreach box [$via getBoxes] {
+                    lappend boxes [$box getTechLayer] [expr {[$box getDX] * [$box getDY]}]
+                }
+            }
+        }
+
+        # Sum by layer, bottom up
+        set sums {}
+        foreach {layer area} $boxes {
+            dict incr sums [format "%03d %s" [$layer getNumber] [$layer getName]] $area
+        }
+        set areas {}
+        foreach key [lsort [dict keys $sums]] {
+            lappend areas [lindex $key 1] [expr {[dict get $sums $key] / $scale}]
+        }
+        dict set figures $name $areas
+    }
+    return $figures
+}
+
 # Write the figures into each pin of an abstract, in the form of the kit's cell LEF
-proc write_lef_antennas {path figures} {
+# With the wire areas, each pin also gets its net's metal and cut area on every layer and, behind a gate,
+# the ratio of the metal at or below the pin's layer to the gate area, which is how a macro carries its
+# share of the kit's cumulative rule on metal.
+proc write_lef_antennas {path figures {wires {}}} {
+    set tech [[ord::get_db] getTech]
     set stream [open $path]
     set lines [split [read $stream] \n]
     close $stream
@@ -81,10 +132,26 @@ proc write_lef_antennas {path figures} {
         if {$pin eq "" || ![regexp {^\s*USE\s+SIGNAL\s*;} $line]} continue
         if {![dict exists $figures $pin]} { fail "$path has pin $pin, which the block lacks" }
         lassign [dict get $figures $pin] layer gate diff
+        set below 0.0
+        if {[dict exists $wires $pin]} {
+            set level [[$tech findLayer $layer] getRoutingLevel]
+            set cuts {}
+            dict for {name area} [dict get $wires $pin] {
+                set wire_layer [$tech findLayer $name]
+                if {[$wire_layer getType] eq "CUT"} {
+                    lappend cuts [format "    ANTENNAPARTIALCUTAREA %.4f LAYER %s ;" $area $name]
+                    continue
+                }
+                lappend out [format "    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" $area $name]
+                if {[$wire_layer getRoutingLevel] <= $level} { set below [expr {$below + $area}] }
+            }
+            lappend out {*}$cuts
+        }
         if {$diff > 0} { lappend out [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diff $layer] }
         if {$gate > 0} {
             lappend out "    ANTENNAMODEL OXIDE1 ;"
             lappend out [format "      ANTENNAGATEAREA %.4f LAYER %s ;" $gate $layer]
+            if {$below > 0} { lappend out [format "      ANTENNAMAXAREACAR %.4f LAYER %s ;" [expr {$below / $gate}] $layer] }
         }
         lappend written $pin
         set pin ""

@@ -78,7 +78,7 @@ else
     done
 fi
 
-# Give each timing view its supply pins and leakage, and the top's the input edges that its own timing assumed
+# Give each timing view its supply pins and leakage, and the top's inputs the chip input edge of its SDC
 edge_limits=()
 [[ $level == afc_stream ]] || edge_limits=(-edge_limits)
 for corner in $corners; do

@@ -48,6 +48,21 @@ if {$measured_corner ne $corner} { fail "$measurement is of the $measured_corner
 if {!($leakage > 0)} { fail "$measurement gives a leakage of $leakage W" }
 if {$edge_limits && ![array size edge]} { fail "$measurement gives no input edge" }
 
+# Read the chip's input edge and route load from the level's functional SDC, which times every data input with them
+if {$edge_limits} {
+    set sdc constraints/$measured_level.func.sdc
+    if {![file exists $sdc]} { fail "$sdc is missing" }
+    set stream [open $sdc]
+    set text [read $stream]
+    close $stream
+    foreach variable {chip_input_edge chip_route_load} {
+        if {![regexp -line "^\\s*set\\s+$variable\\s+(\\S+)\\s*\$" $text -> value] || ![string is double -strict $value] || !($value > 0)} {
+            fail "$sdc sets no $variable"
+        }
+        set $variable $value
+    }
+}
+
 # Parse the view into groups, one statement a line as write_timing_model writes it
 # A node is a dict: kind (group, attribute or blank), text, and for a group its type, name, children and closing line.
 proc parse_liberty {path} {
@@ -130,7 +145,7 @@ proc edge_limit {port} {
 
 # Give a pin or a bus its supply pins and, on request, the edge limit of an input
 proc relate_pin {node} {
-    global edge_limits limited largest view_pins pins buses
+    global edge_limits chip_input_edge chip_route_load limited clocks largest view_pins pins buses
     set name [dict get $node name]
     lappend view_pins $name
     if {[dict get $node type] eq "bus"} { incr buses } else { incr pins }
@@ -151,24 +166,41 @@ proc relate_pin {node} {
         }
     }
     set limit {}
+    set capacitance {}
     if {$edge_limits && $direction ne "output"} {
         if {[llength [children $node attribute max_transition]]} { fail "input $name already has an edge limit" }
 
-        # Limit a bus to the slowest edge of its bits
+        # Limit a clock to its measured edge and every data input to the chip's edge
+        set clock [children $node attribute clock]
         if {[dict get $node type] eq "bus"} {
             set bits [children $node group pin]
             if {![llength $bits]} { fail "bus $name has no bits" }
-            set limit 0
-            foreach bit $bits { set limit [expr {max($limit, [edge_limit [dict get $bit name]])}] }
-        } else {
+            foreach bit $bits { edge_limit [dict get $bit name] }
+            set limit $chip_input_edge
+        } elseif {[llength $clock] && [dict get [lindex $clock 0] value] eq "true"} {
             set limit [edge_limit $name]
+            incr clocks
+        } else {
+            set measured [edge_limit $name]
+            if {$measured > [lindex $largest 0]} { set largest [list $measured $name] }
+            set limit $chip_input_edge
             incr limited
-            if {$limit > [lindex $largest 0]} { set largest [list $limit $name] }
+
+            # Take the chip's route back out of the input's capacitance
+            set stated [children $node attribute capacitance]
+            if {[llength $stated] != 1} { fail "input $name has [llength $stated] capacitances" }
+            set capacitance [expr {[dict get [lindex $stated 0] value] - $chip_route_load}]
+            if {$capacitance < 0} {
+                fail "input $name has a capacitance of [dict get [lindex $stated 0] value] pF, less than the SDC's route load"
+            }
         }
     }
 
     set children {}
     foreach child $members {
+        if {$capacitance ne {} && [dict get $child kind] eq "attribute" && [dict get $child name] eq "capacitance"} {
+            set child [attribute [indent $child] capacitance [format %.4f $capacitance]]
+        }
         lappend children $child
         if {[dict get $child kind] eq "attribute" && [dict get $child name] eq "direction"} {
             set space [indent $child]
@@ -230,6 +262,7 @@ foreach name {pg_pin leakage_power} {
 if {[llength [children $cell attribute cell_leakage_power]]} { fail "$level in $view already has a cell_leakage_power" }
 
 set limited 0
+set clocks 0
 set largest {0 none}
 set view_pins {}
 set pins 0
@@ -293,6 +326,8 @@ file rename -force $output.part $output
 set summary "VDD at [format %.2f $supply_voltage($corner)] V, leakage [format %.4g [expr {$leakage * 1e6}]] uW\
     ([format %.10g $leakage_in_unit] in units of $unit), supplies on $pins pins and $buses buses"
 if {$edge_limits} {
-    append summary ", edge limits on $limited inputs up to [format %.3f [lindex $largest 0]] ns ([lindex $largest 1])"
+    append summary ", the chip's edge of [format %.3f $chip_input_edge] ns on $limited data inputs (measured up to\
+        [format %.3f [lindex $largest 0]] ns at [lindex $largest 1]), whose capacitance leaves out the chip's route of\
+        [format %.3f $chip_route_load] pF, and measured edge limits on $clocks clocks"
 }
 puts "liberty: wrote $output, $summary"

@@ -111,6 +111,89 @@ if {$level eq $partition} {
     place_capture_registers u_bank1.u_sram
 }
 
+# Buffer every data input at its pin
+# The top's antenna check cannot see the partition's wire from a pin to its first gate. In release 1.1 that
+# wire ran 13 to 18 um to a hold delay cell, and six of the top's nets then broke the stricter antenna deck.
+# Each buffer takes the free row slot whose input lies nearest the pin, is fixed there, and is held with
+# its pin's net by dont_touch, so that no later repair moves it, sizes it or puts a cell in front of it.
+# The core is inset 9.6 um from the die, which sets the shortest wire. The scan inputs are left to the
+# stitch stage, which connects each chain to its port again and buffers the port itself.
+proc place_input_buffers {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set free {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] == [$core xMax]} { dict set free east $row [$box xMax] }
+        if {[$box xMin] == [$core xMin]} { dict set free west $row [$box xMin] }
+    }
+    set reach [ord::microns_to_dbu 12.0]
+    set placed 0
+    set farthest {0 none}
+    set held {}
+
+    # Take the inputs in order up each edge
+    set inputs {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        if {[$bterm getName] eq "core_clk" || [string match scan_in* [$bterm getName]]} continue
+        lappend inputs [list [[$bterm getBBox] yCenter] $bterm]
+    }
+    foreach entry [lsort -integer -index 0 $inputs] {
+        set bterm [lindex $entry 1]
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        set pin_x [[$bterm getBBox] xCenter]
+        set pin_y [[$bterm getBBox] yCenter]
+        set side [expr {$pin_x > [$core xCenter] ? "east" : "west"}]
+
+        # Drive the reset and scan enable trees with a stronger cell
+        set cell [expr {$name in {rst_n scan_en test_mode} ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+            -buffer_name input_buffer_ -net_name input_buffer_net_
+        set net [$bterm getNet]
+        set loads [$net getITerms]
+        if {[llength $loads] != 1} { fail "input $name has [llength $loads] loads after buffering" }
+        set inst [[lindex $loads 0] getInst]
+        set width [[$inst getMaster] getWidth]
+
+        # Try the next free slot of each nearby row, both ways round
+        set best {}
+        dict for {row edge} [dict get $free $side] {
+            set y [lindex [$row getOrigin] 1]
+            if {abs($y - $pin_y) > $reach} continue
+            set x [expr {$side eq "east" ? $edge - $width : $edge}]
+            set orient [$row getOrient]
+            foreach turned [list $orient [dict get {R0 MY MX R180} $orient]] {
+                $inst setOrient $turned
+                $inst setLocation $x $y
+                lassign [[$inst findITerm A] getAvgXY] -> input_x input_y
+                set distance [expr {abs($input_x - $pin_x) + abs($input_y - $pin_y)}]
+                if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $row $x $y $turned] }
+            }
+        }
+        if {$best eq {}} { fail "no free row slot near input $name" }
+        lassign $best distance row x y turned
+        $inst setOrient $turned
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        dict set free $side $row [expr {$side eq "east" ? $x : $x + $width}]
+        lappend held [get_cells [$inst getName]] [get_nets [$net getName]]
+        incr placed
+        set distance [ord::dbu_to_microns $distance]
+        if {$distance > [lindex $farthest 0]} { set farthest [list $distance $name] }
+    }
+
+    # Connect the supplies first, since global_connect leaves dont_touch cells alone
+    global_connect
+    foreach object $held { set_dont_touch $object }
+    puts [format "place: %d input buffers at their pins, farthest input %.2f um from its pin (%s)" \
+        $placed {*}$farthest]
+}
+if {$level eq $partition} {
+    place_input_buffers
+}
+
 # Leave scan_en and test_mode free while placing and repairing
 # repair_design skips a net under case analysis, and the scan enable net reaches every flop.
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -222,6 +222,22 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Sign-off wants a buffer at each port that switches. The buffers go in after stitching, since stitching
 # joins the scan ports straight to the chain ends and would leave buffers placed earlier with no load.
 buffer_ports -inputs -outputs
+
+# Move the partition's scan input buffers to their pins
+# Placement holds every other input's buffer at its pin, since the top's antenna check cannot see the
+# wire from a pin to its first gate. The scan inputs get theirs only here.
+set pinned {}
+if {$level eq $partition} {
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_in* [$bterm getName]]} continue
+        set loads [[$bterm getNet] getITerms]
+        if {[llength $loads] != 1} { fail "[$bterm getName] has [llength $loads] loads after buffering" }
+        set inst [[lindex $loads 0] getInst]
+        set box [$bterm getBBox]
+        $inst setLocation [expr {[$box xCenter] - [[$inst getMaster] getWidth]}] [$box yCenter]
+        lappend pinned $inst
+    }
+}
 estimate_parasitics -placement
 repair_design
 global_connect
@@ -229,6 +245,22 @@ detailed_placement
 set problems {}
 if {[catch {check_placement -verbose} message]} { lappend problems $message }
 record_check "placement legal" $problems
+
+# Hold them there, with their pin nets, so that no repair moves them or puts a cell in front
+set farthest 0
+foreach inst $pinned {
+    $inst setPlacementStatus FIRM
+    set net [[$inst findITerm A] getNet]
+    set bterm [lindex [$net getBTerms] 0]
+    lassign [[$inst findITerm A] getAvgXY] -> x y
+    set distance [ord::dbu_to_microns [expr {abs($x - [[$bterm getBBox] xCenter]) + abs($y - [[$bterm getBBox] yCenter])}]]
+    set farthest [expr {max($farthest, $distance)}]
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [$net getName]]
+}
+if {[llength $pinned]} {
+    puts [format "stitch: %d scan input buffers held at their pins, the farthest %.2f um away" [llength $pinned] $farthest]
+}
 
 # Trace each chain through buffers and check it against the plan
 proc next_stop {net tail} {
