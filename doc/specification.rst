@@ -1221,7 +1221,7 @@ Topology of the partition
 Topology of the top
 ^^^^^^^^^^^^^^^^^^^
 
-``core_clk`` enters on the north edge above the east column (3,202 um from the west edge). Its sinks are the top's 67 ungated registers on ``core_clk``, its 39 clock gates with the 815 registers behind them, and the four partitions' clock pins on their east edges, one for each strip. The builder takes each partition's clock pin as a sink whose insertion delay is the one in the partition's Liberty view (``min_clock_tree_path`` and ``max_clock_tree_path``), so it taps the partitions early by that delay, and the partition's port registers see the same latency as the top's registers. ``ring_clk`` enters on the south edge and has a tree of its own for the 24 ungated ring registers and the 3 gates with the 98 registers behind them.
+``core_clk`` enters on the north edge above the east column (3,202 um from the west edge). Its sinks are the top's 67 ungated registers on ``core_clk``, its 39 clock gates with the 815 registers behind them, and the four partitions' clock pins on their east edges, one for each strip. The builder takes each partition's clock pin as a sink whose insertion delay is the one in the partition's Liberty view (``min_clock_tree_path`` and ``max_clock_tree_path``), so it taps the partitions early by that delay. Sizing changes the top's latency more than the path to the partitions' pins (in the first trial the top's registers ended 0.48 ns later than the partitions' at the slow corner), so a chain of ``sg13g2_buf_4`` in front of each partition's clock pin then brings its port registers to within 0.06 ns of the top registers' median latency, with the partition's insertion taken from its view (``max_clock_tree_path`` at the slow corner). ``ring_clk`` enters on the south edge and has a tree of its own for the 24 ungated ring registers and the 3 gates with the 98 registers behind them.
 
 Buffer sizes
 ^^^^^^^^^^^^
@@ -1244,7 +1244,7 @@ The clock-pin slew limit of 150 ps holds at the typical corner, where edges are 
      - 
      - the next size, up to ``sg13g2_buf_16``
 
-Trimming then balances the sizes against the latency below. Branches are taken one level at a time from the root: a branch whose sinks' median lies more than 0.06 ns from its clock's median steps one size down (early) or up (late) between ``sg13g2_buf_4`` and ``sg13g2_buf_16``. Leaves follow, with a band of 0.08 ns and sizes from ``sg13g2_buf_2`` to ``sg13g2_buf_16``. Any net whose edge then exceeds 0.12 ns is upsized again. A step of one size moves a branch by about 30 to 60 ps at the slow corner.
+Trimming then balances the sizes against the latency below. Branches are taken one level at a time from the root: a branch whose sinks' median lies more than 0.06 ns from its clock's median steps one size down (early) or up (late) between ``sg13g2_buf_4`` and ``sg13g2_buf_16``. Leaves follow, with a band of 0.08 ns and sizes from ``sg13g2_buf_2`` to ``sg13g2_buf_16``. A step of one size moves a branch by about 30 to 60 ps at the slow corner, and the edge limit holds some leaves at a larger size than their latency wants, so two last steps act on the structure. A late leaf that is reached through a buffer driving nothing else, as the builder's delay buffers in front of the SRAMs are, loses that buffer. Every leaf whose sinks start more than 0.32 ns before the clock's latest sink gets one more ``sg13g2_buf_4`` in front of it, unless that would make it the latest. Any net whose edge then exceeds 0.12 ns is upsized again. Every clock buffer is then marked so that the later timing repairs leave it alone, since setup repair took out the added leaf buffers as it would any other buffer.
 
 Insertion delay and skew
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -63,19 +63,29 @@ proc buffer_branch_sinks {master} {
         if {$leaf} continue
         set net [[$inst findITerm X] getNet]
         set pins {}
+        set loads {}
         foreach load [$net getITerms] {
             if {![$load isInputSignal]} continue
             set load_master [[[$load getInst] getMaster] getName]
             if {[string match sg13g2_buf_* $load_master] || [string match *slgcp* $load_master]} continue
             if {$load_master eq $::partition} continue
             lappend pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            lappend loads $load
         }
         if {$pins eq {}} continue
         insert_buffer -buffer_cell $master -load_pins [get_pins $pins] \
             -buffer_name clkleaf_$count -net_name clkleaf_net_$count
+        mark_clock_net [lindex $loads 0]
         incr count
     }
     puts "clock sizing: $count branch nets gave their registers a leaf buffer"
+}
+
+# Mark the net that a buffer inserted in front of a pin drives as a clock net, as the builder's are
+proc mark_clock_net {pin} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} { fail "[[$pin getInst] getName]/[[$pin getMTerm] getName] lost its net" }
+    $net setSigType CLOCK
 }
 
 # Give every leaf buffer one size and every branch buffer another
@@ -252,5 +262,139 @@ proc trim_clock_branches {ladder band} {
         }
         estimate_parasitics -placement
         puts "clock sizing: level $level, $changed branch buffers resized"
+    }
+}
+
+# Delay each partition's clock pin until its port registers see the top registers' median latency
+# The builder taps a partition early by the insertion delay of its view, but after sizing the top's own
+# registers ended 0.48 ns later than the partitions' at the slow corner in the first trial, so a chain of
+# buffers in front of each partition's pin takes up the rest. The partition's insertion is the view's
+# max_clock_tree_path at the slow corner, which lay within 0.07 ns of the median of its registers.
+proc partition_insertion {path} {
+    set stream [open $path]
+    set lines [split [read $stream] \n]
+    close $stream
+    set insertion {}
+    set inside 0
+    foreach line $lines {
+        if {[string match "*timing_type : max_clock_tree_path;*" $line]} { set inside 1 }
+        if {$inside && [regexp {values\("([0-9.]+)"\)} $line -> value]} {
+            lappend insertion $value
+            set inside 0
+        }
+    }
+    if {$insertion eq {}} { fail "$path gives no max_clock_tree_path" }
+    return [tcl::mathfunc::max {*}$insertion]
+}
+
+proc balance_partition_pins {master band} {
+    set insertion [partition_insertion $::env(PARTITION_DIR)/${::partition}_slow.lib]
+    set latencies {}
+    map_clock_pins
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+        set pin [find_clock_pin [$inst getName]/CLK]
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "core_clk"} continue
+        lappend latencies [get_property $pin arrival_max_rise]
+    }
+    set latencies [lsort -real $latencies]
+    set median [lindex $latencies [expr {[llength $latencies] / 2}]]
+    puts [format "clock sizing: top registers' median latency %.3f ns, partition insertion %.3f ns" $median $insertion]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::partition} continue
+        set name [$inst getName]
+        set clock_pin [$inst findITerm core_clk]
+        for {set count 0} {$count < 12} {incr count} {
+            set arrival [get_property [get_pins $name/core_clk] arrival_max_rise]
+            if {$arrival + $insertion >= $median - $band} break
+            insert_buffer -buffer_cell $master -load_pins [get_pins $name/core_clk] \
+                -buffer_name clkdelay_${name}_$count -net_name clkdelay_net_${name}_$count
+            mark_clock_net $clock_pin
+            estimate_parasitics -placement
+        }
+        puts [format "clock sizing: %s clocked at %.3f ns after %d delay buffers, its registers at about %.3f ns" \
+            $name $arrival $count [expr {$arrival + $insertion}]]
+    }
+}
+
+# Median clock latency of the registers and SRAM clock pins of each clock, and every leaf with its sinks
+proc leaf_latencies {} {
+    map_clock_pins
+    set leaves {}
+    set latencies {}
+    foreach item [clock_buffers] {
+        lassign $item inst leaf
+        if {!$leaf} continue
+        set sinks [leaf_sinks $inst]
+        if {$sinks eq {}} continue
+        set values [lmap sink $sinks {lindex $sink 1}]
+        lappend leaves [list $inst [lindex $sinks 0 0] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        dict lappend latencies [lindex $sinks 0 0] {*}$values
+    }
+    set medians {}
+    dict for {clock values} $latencies {
+        set values [lsort -real $values]
+        dict set medians $clock [lindex $values [expr {[llength $values] / 2}]]
+    }
+    return [list $leaves $medians]
+}
+
+# Pad early leaves and shorten late chains until the sinks of each clock lie within a spread
+# Sizes move a leaf by 30 to 60 ps, and the edge limit holds some leaves at a larger size than their
+# latency wants. A late leaf that the builder reaches through a buffer driving nothing else (its delay
+# buffers in front of the SRAMs) loses that buffer, and every leaf whose sinks start more than the spread
+# before the latest sink gets one more buffer in front of it, unless that would make it the latest.
+proc pad_clock_leaves {master spread band} {
+    for {set round 1} {$round <= 3} {incr round} {
+        lassign [leaf_latencies] leaves medians
+        set shortened {}
+        foreach item $leaves {
+            lassign $item inst clock early late
+            if {$late <= [dict get $medians $clock] + $band} continue
+            set upstream {}
+            foreach pin [[[$inst findITerm A] getNet] getITerms] {
+                if {[$pin isOutputSignal]} { set upstream [$pin getInst] }
+            }
+            if {$upstream eq {} || ![string match sg13g2_buf_* [[$upstream getMaster] getName]]} continue
+            set loads 0
+            foreach pin [[[$upstream findITerm X] getNet] getITerms] { if {[$pin isInputSignal]} { incr loads } }
+            if {$loads == 1} { lappend shortened [$upstream getName] }
+        }
+
+        # Name each buffer exactly, since remove_buffers strips every buffer when a name matches nothing
+        set shortened [lsort -unique $shortened]
+        foreach name $shortened {
+            if {[llength [get_cells -quiet $name]] != 1} { fail "clock buffer $name is not found by its name" }
+        }
+        if {[llength $shortened]} {
+            set before [llength [[ord::get_db_block] getInsts]]
+            remove_buffers {*}$shortened
+            set removed [expr {$before - [llength [[ord::get_db_block] getInsts]]}]
+            if {$removed != [llength $shortened]} { fail "remove_buffers took out $removed cells, not [llength $shortened]" }
+            estimate_parasitics -placement
+            lassign [leaf_latencies] leaves medians
+        }
+
+        # Pad against the latest sink of each clock
+        set latest {}
+        foreach item $leaves {
+            lassign $item inst clock early late
+            if {![dict exists $latest $clock] || $late > [dict get $latest $clock]} { dict set latest $clock $late }
+        }
+        set padded 0
+        foreach item $leaves {
+            lassign $item inst clock early late
+            set limit [dict get $latest $clock]
+            if {$early >= $limit - $spread || $late > $limit - 2 * $band} continue
+            insert_buffer -buffer_cell $master -load_pins [find_clock_pin [$inst getName]/A] \
+                -buffer_name clkpad_${round}_$padded -net_name clkpad_net_${round}_$padded
+            mark_clock_net [$inst findITerm A]
+            incr padded
+        }
+        estimate_parasitics -placement
+        puts [format "clock sizing: round %d took %d buffers out of late chains and padded %d early leaves" \
+            $round [llength $shortened] $padded]
+        if {$padded == 0 && [llength $shortened] == 0} return
     }
 }

@@ -44,7 +44,7 @@ foreach net [[ord::get_db_block] getNets] {
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        lappend loads [list [lindex [$iterm getAvgXY] 1] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lappend loads [list [lindex [$iterm getAvgXY] 1] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
     }
     if {[llength $loads] <= 8} continue
     set loads [lsort -integer -index 0 $loads]
@@ -57,6 +57,7 @@ foreach net [[ord::get_db_block] getNets] {
         foreach load [lrange $loads $first [expr {$first + $size - 1}]] { lappend pins [lindex $load 1] }
         insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
             -buffer_name clksplit_${split}_$group -net_name clksplit_net_${split}_$group
+        [[lindex $load 2] getNet] setSigType CLOCK
         incr group
     }
     incr split
@@ -86,7 +87,22 @@ upsize_slow_clock_nets $clock_ladder 0.12
 # history write word's, arrives early), which no leaf size can make up.
 trim_clock_branches [lrange $clock_ladder 1 end] 0.06
 trim_clock_leaves $clock_ladder 0.08
+pad_clock_leaves sg13g2_buf_4 0.32 0.08
 upsize_slow_clock_nets $clock_ladder 0.12
+
+# Balance the partitions' port registers with the top's registers
+if {$level ne $partition} {
+    balance_partition_pins sg13g2_buf_4 0.06
+}
+
+# Keep later repairs off the clock buffers
+# Setup repair took out the leaf buffers that the steps above add, as it would any other buffer.
+set held 0
+foreach item [clock_buffers] {
+    set_dont_touch [get_cells [[lindex $item 0] getName]]
+    incr held
+}
+puts "clock sizing: $held clock buffers held from repair"
 global_connect
 detailed_placement
 estimate_parasitics -placement
