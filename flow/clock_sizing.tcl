@@ -57,6 +57,7 @@ proc resize {inst master} {
 # Such a register sees one stage less than its neighbours: finger 7's armed flag arrived 0.06 ns ahead of
 # every other sink of the first trial partition, routed, at the slow corner.
 proc buffer_branch_sinks {master} {
+    map_clock_pins
     set count 0
     foreach item [clock_buffers] {
         lassign $item inst leaf
@@ -73,7 +74,7 @@ proc buffer_branch_sinks {master} {
             lappend loads $load
         }
         if {$pins eq {}} continue
-        insert_buffer -buffer_cell $master -load_pins [get_pins $pins] \
+        insert_buffer -buffer_cell $master -load_pins [lmap pin $pins {find_clock_pin $pin}] \
             -buffer_name clkleaf_$count -net_name clkleaf_net_$count
         mark_clock_net [lindex $loads 0]
         incr count
