@@ -292,6 +292,16 @@ clock-report:
 	CLOCK_INSERTION='$(clock_insertion)' scripts/clock_tree_report --eco || status=1; \
 	exit $$status
 
+# Clock tree pictures of the frozen and the ECO databases, each top over its own partition's abstract
+.PHONY: clock-pictures
+clock-pictures:
+	status=0; \
+	flow/clock_picture.sh $(stream_dir)/final.def $(stream_dir)/clock_tree.png || status=1; \
+	flow/clock_picture.sh $(top_dir)/final.def $(top_dir)/clock_tree.png $(stream_dir)/$(stream).lef || status=1; \
+	flow/clock_picture.sh $(stream_eco_dir)/final.def $(stream_eco_dir)/clock_tree.png || status=1; \
+	flow/clock_picture.sh $(top_eco_dir)/final.def $(top_eco_dir)/clock_tree.png $(stream_eco_dir)/$(stream).lef || status=1; \
+	exit $$status
+
 # Checks and generated test cases
 
 ci:

@@ -81,10 +81,19 @@ The place stage writes `place_checks.rpt` and exits non-zero if any of these fai
 | `route_global_log.rpt`, `route_congestion.rpt` | the global router's resources and overflow by layer, and the places of any overflow |
 | `route_drc.rpt`, `route_antennas.rpt` | the detailed router's violations and the antenna check |
 | `final.png` | the cells and the signal wires of each layer |
+| `clock_tree.png` | the clock tree over the routed layout (`make clock-pictures`) |
 
 Utilization counts the standard cells without fill or decap, and the macros, over the core.
 
 Placement reports timing at the slow corner (1.08 V, 125 C) with 5% derates on cells and nets, 0.2 ns setup uncertainty and 50 ps hold uncertainty, with the clock still ideal. The later stages report the slow and the fast corner (1.32 V, -40 C for the cells, -55 C for the SRAM) in functional mode, with the clock propagated. The finish stage times the wires extracted with the kit's rules. `scan_en` and `test_mode` are free while the cells are placed and repaired, so that the scan enable gets a buffer tree, and held at 0 again for the report. The routed repair judges the nets that it buffers on their global routes, and routed, such a net can load its buffer more: in the release build's first pass two partition pins of the top read 0.566 and 0.498 ns at sign-off, and two of the ECO top 0.827 and 0.456 ns, each behind an `sg13g2_buf_1` that a repair had put in. The top's repair stage therefore extracts its routed result and sizes those drivers up (`edges.tcl`). The top's routed repair reads `constraints/otaru_afc.repair.sdc`, the functional SDC with both free: held at 0, the scan enable's nets carry no timing and `repair_design` leaves their edges alone, and one partition pin of the release build's first top missed its 0.4 ns slew limit that way. The partition's repair still reads the functional SDC, and its scan enable met every limit.
+
+## Clock tree pictures
+
+`make clock-pictures` draws the clock tree of each level's `final.def`, frozen and after the ECO, into `clock_tree.png` in the level's folder (`flow/clock_picture.sh DEF PNG [LEF...]`, with the partition's LEF for a top). It reads the build and never runs a stage, and a missing DEF or LEF stops it with a `FAIL:` line. The picture shows the die, the macros and partitions as outlines and the standard cells faintly. The clock nets are drawn in orange, wide where a net drives a buffer, a clock gate or a partition's clock pin and thin where it reaches only registers and SRAMs. Clock buffers are marked in cyan and clock gates (`sg13g2_slgcp_1`) in pink. Other signal wires are left out.
+
+A clock net is one that the DEF marks `USE CLOCK`, or one that is reached from `core_clk` or `ring_clk` through the inputs of `sg13g2_buf_*` cells and the `CLK` inputs of clock gates, so the tree is complete even when the DEF leaves the marks out. Note that a repair can put a buffer on a clock net, whose output net then has no `clk` in its name, so the nets are never chosen by name.
+
+A long region is folded so that the picture stays about 1,600 pixels wide. The partition's strip is drawn as two rows, the west half above the east half. At the top the tree lies in the east column, so the whole die is drawn small above the column, which is framed, and the column is drawn below it in four pieces from north to south, left to right.
 
 ## Wire parasitics
 
