@@ -341,20 +341,34 @@ proc leaf_latencies {} {
     return [list $leaves $medians]
 }
 
-# Pad early leaves and shorten late chains until the sinks of each clock lie within a spread
+# Shorten late chains and pad early leaves until the sinks of each clock lie within a spread
 # Sizes move a leaf by 30 to 60 ps, and the edge limit holds some leaves at a larger size than their
-# latency wants. A late leaf that the builder reaches through a buffer driving nothing else (its delay
-# buffers in front of the SRAMs) loses that buffer, and every leaf whose sinks start more than the spread
-# before the latest sink gets one more buffer in front of it, unless that would make it the latest.
+# latency wants. A leaf whose sinks end after the clock's 99th percentile loses the buffer in front of it
+# when that buffer drives nothing else (the builder's delay buffers in front of the SRAMs). Every leaf
+# whose sinks start more than the spread before the 99th percentile then gets one more buffer in front
+# of it. The percentile, not the latest sink, is the reference: one late leaf of a first release build,
+# 0.18 ns behind the rest, had 950 leaves padded.
 proc pad_clock_leaves {master spread band} {
     for {set round 1} {$round <= 3} {incr round} {
         lassign [leaf_latencies] leaves medians
+        set references {}
+        foreach item $leaves {
+            lassign $item inst clock early late
+            dict lappend references $clock $late
+        }
+        dict for {clock values} $references {
+            set values [lsort -real $values]
+            dict set references $clock [lindex $values [expr {int(0.99 * ([llength $values] - 1))}]]
+        }
+
+        # Shorten the chains in front of late leaves
         set shortened {}
         foreach item $leaves {
             lassign $item inst clock early late
-            if {$late <= [dict get $medians $clock] + $band} continue
+            if {$late <= [dict get $references $clock] || $late <= [dict get $medians $clock] + $band} continue
+            set input [$inst findITerm A]
             set upstream {}
-            foreach pin [[[$inst findITerm A] getNet] getITerms] {
+            foreach pin [[$input getNet] getITerms] {
                 if {[$pin isOutputSignal]} { set upstream [$pin getInst] }
             }
             if {$upstream eq {} || ![string match sg13g2_buf_* [[$upstream getMaster] getName]]} continue
@@ -377,16 +391,11 @@ proc pad_clock_leaves {master spread band} {
             lassign [leaf_latencies] leaves medians
         }
 
-        # Pad against the latest sink of each clock
-        set latest {}
-        foreach item $leaves {
-            lassign $item inst clock early late
-            if {![dict exists $latest $clock] || $late > [dict get $latest $clock]} { dict set latest $clock $late }
-        }
+        # Pad early leaves against the percentile
         set padded 0
         foreach item $leaves {
             lassign $item inst clock early late
-            set limit [dict get $latest $clock]
+            set limit [dict get $references $clock]
             if {$early >= $limit - $spread || $late > $limit - 2 * $band} continue
             insert_buffer -buffer_cell $master -load_pins [find_clock_pin [$inst getName]/A] \
                 -buffer_name clkpad_${round}_$padded -net_name clkpad_net_${round}_$padded
@@ -399,3 +408,4 @@ proc pad_clock_leaves {master spread band} {
         if {$padded == 0 && [llength $shortened] == 0} return
     }
 }
+
