@@ -344,11 +344,12 @@ proc leaf_latencies {} {
 # Shorten late chains and pad early leaves until the sinks of each clock lie within a spread
 # Sizes move a leaf by 30 to 60 ps, and the edge limit holds some leaves at a larger size than their
 # latency wants. A leaf whose sinks end after the clock's 99th percentile loses the buffer in front of it
-# when that buffer drives nothing else (the builder's delay buffers in front of the SRAMs). Every leaf
+# when that buffer drives nothing else (the builder's delay buffers in front of the SRAMs), or else the
+# nearest buffer above it that is not yet the largest gets the next size. Every leaf
 # whose sinks start more than the spread before the 99th percentile then gets one more buffer in front
 # of it. The percentile, not the latest sink, is the reference: one late leaf of a first release build,
 # 0.18 ns behind the rest, had 950 leaves padded.
-proc pad_clock_leaves {master spread band} {
+proc pad_clock_leaves {master ladder spread band} {
     for {set round 1} {$round <= 3} {incr round} {
         lassign [leaf_latencies] leaves medians
         set references {}
@@ -361,8 +362,9 @@ proc pad_clock_leaves {master spread band} {
             dict set references $clock [lindex $values [expr {int(0.99 * ([llength $values] - 1))}]]
         }
 
-        # Shorten the chains in front of late leaves
+        # Shorten the chains in front of late leaves, or speed up the path to them
         set shortened {}
+        set upsized 0
         foreach item $leaves {
             lassign $item inst clock early late
             if {$late <= [dict get $references $clock] || $late <= [dict get $medians $clock] + $band} continue
@@ -374,7 +376,26 @@ proc pad_clock_leaves {master spread band} {
             if {$upstream eq {} || ![string match sg13g2_buf_* [[$upstream getMaster] getName]]} continue
             set loads 0
             foreach pin [[[$upstream findITerm X] getNet] getITerms] { if {[$pin isInputSignal]} { incr loads } }
-            if {$loads == 1} { lappend shortened [$upstream getName] }
+            if {$loads == 1} {
+                lappend shortened [$upstream getName]
+                continue
+            }
+
+            # Else upsize the nearest buffer above it that is not yet the largest
+            set above $upstream
+            while {$above ne {}} {
+                set index [lsearch $ladder [[$above getMaster] getName]]
+                if {$index >= 0 && $index < [llength $ladder] - 1} {
+                    incr upsized [resize $above [lindex $ladder [expr {$index + 1}]]]
+                    break
+                }
+                set driver {}
+                foreach pin [[[$above findITerm A] getNet] getITerms] {
+                    if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+                }
+                if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+                set above $driver
+            }
         }
 
         # Name each buffer exactly, since remove_buffers strips every buffer when a name matches nothing
@@ -387,6 +408,8 @@ proc pad_clock_leaves {master spread band} {
             remove_buffers {*}$shortened
             set removed [expr {$before - [llength [[ord::get_db_block] getInsts]]}]
             if {$removed != [llength $shortened]} { fail "remove_buffers took out $removed cells, not [llength $shortened]" }
+        }
+        if {[llength $shortened] || $upsized} {
             estimate_parasitics -placement
             lassign [leaf_latencies] leaves medians
         }
@@ -403,9 +426,9 @@ proc pad_clock_leaves {master spread band} {
             incr padded
         }
         estimate_parasitics -placement
-        puts [format "clock sizing: round %d took %d buffers out of late chains and padded %d early leaves" \
-            $round [llength $shortened] $padded]
-        if {$padded == 0 && [llength $shortened] == 0} return
+        puts [format "clock sizing: round %d took %d buffers out of late chains, upsized %d above late leaves and padded %d early leaves" \
+            $round [llength $shortened] $upsized $padded]
+        if {$padded == 0 && [llength $shortened] == 0 && $upsized == 0} return
     }
 }
 

@@ -87,7 +87,7 @@ upsize_slow_clock_nets $clock_ladder 0.12
 # history write word's, arrives early), which no leaf size can make up.
 trim_clock_branches [lrange $clock_ladder 1 end] 0.06
 trim_clock_leaves $clock_ladder 0.08
-pad_clock_leaves sg13g2_buf_4 0.32 0.08
+pad_clock_leaves sg13g2_buf_4 $clock_ladder 0.32 0.08
 upsize_slow_clock_nets $clock_ladder 0.12
 
 # Balance the partitions' port registers with the top's registers
