@@ -47,7 +47,7 @@ Every folder holds the same set of files, named after its level:
 
 You place and time ``otaru_afc``. The partition's views are needed only to time the top from its netlist, where they stand for ``u_stream0`` to ``u_stream3``. The top's LEF and Liberty views are written from its routed database with the partition's delivered views of the same database. The partition's are the views that the flow writes for the top, with the supply pins and leakage added.
 
-The timing views are written one corner per session, from the routed database and that corner's SPEF, without the SDC's driving cells and without derates. Their arcs assume a sharp edge at each input, and you apply your own derates to them. Each input therefore carries a ``max_transition`` that stands for the edge that the level's own timing assumed. The partition's is 0.4 ns on every input. The top's is the edge that its SDC's driver (``sg13g2_buf_4``, ``sg13g2_buf_8`` on the clocks) gives at that pin and corner, rounded up to the picosecond, which is sharp (see *Port budgets*). ``VDD`` and ``VSS`` are ``pg_pin`` groups with the corner's voltage, every signal pin names them as its related supplies, and ``cell_leakage_power`` is the level's leakage at that corner from a power analysis of its routed database, the partitions' included at the top. OpenSTA and Yosys (``read_liberty -lib``) read every view back in the hand-off run. The SRAM's fast view is characterized at -55 C, which the fast views of both levels inherit.
+The timing views are written one corner per session, from the routed database and that corner's SPEF, without the SDC's driving cells and without derates. Their arcs assume a sharp edge at each input, and you apply your own derates to them. Each input therefore carries a ``max_transition`` that stands for the edge that the level's own timing assumed. The partition's is 0.4 ns on every input. The top's is the chip input edge of 0.375 ns on every data input, at every corner, which an ``sg13g2_buf_4`` gives at the slow corner over 1 mm of Metal3 and Metal4 (constraints document, *Chip input edge*), and on each clock pin the edge of its ``sg13g2_buf_8``. The release 1.1 views gave the top's inputs the edge of a bare ``sg13g2_buf_4``, 0.014 to 0.176 ns. ``VDD`` and ``VSS`` are ``pg_pin`` groups with the corner's voltage, every signal pin names them as its related supplies, and ``cell_leakage_power`` is the level's leakage at that corner from a power analysis of its routed database, the partitions' included at the top. OpenSTA and Yosys (``read_liberty -lib``) read every view back in the hand-off run. The SRAM's fast view is characterized at -55 C, which the fast views of both levels inherit.
 
 Pin order
 ---------
@@ -283,14 +283,15 @@ The ECO's views (``build/handoff/eco/``) are the ones that meet the updated kit.
 Antennas
 --------
 
-Each signal pin of both LEFs carries the antenna figures of what lies behind it inside the level, in the form of the kit's cell LEF: ``ANTENNAGATEAREA`` (model ``OXIDE1``) with the gate area of every input on the pin's net, and ``ANTENNADIFFAREA`` with the diffusion area of the net's driver and of any diode on it, each on the pin's layer. The flow writes them from the routed database (``flow/antenna_lef.tcl``). Your router's antenna check can therefore judge the nets that you bring to the block's inputs and take from its outputs, and it must, since the block's own check covers only its own wires. The top reads the partition's figures in the same way, and its antenna repair placed diodes only where its check found a violation (48 in the frozen top of the release 1.1 build, against 946 when a diode sat beside every partition pin). Note that the top's check sees only the gate area behind a partition's pin, not the partition's own wire from the pin to that gate, which the installed OpenROAD cannot take from the LEF. The stricter antenna deck of the sign-off tool's notes, which credits only diodes, therefore reports 7 nets of the frozen top at cumulative ratios from 200.0 to 233.1 against 200, six of them ending at a gate inside a partition (run record *Release 1.1*).
+Each signal pin of both LEFs carries the antenna figures of what lies behind it inside the level, in the form of the kit's cell LEF: ``ANTENNAGATEAREA`` (model ``OXIDE1``) with the gate area of every input on the pin's net, and ``ANTENNADIFFAREA`` with the diffusion area of the net's driver and of any diode on it, each on the pin's layer. The flow writes them from the routed database (``flow/antenna_lef.tcl``). Your router's antenna check can therefore judge the nets that you bring to the block's inputs and take from its outputs, and it must, since the block's own check covers only its own wires. The top reads the partition's figures in the same way, and its antenna repair placed diodes only where its check found a violation (48 in the frozen top of the release 1.1 build, against 946 when a diode sat beside every partition pin). The partition's LEF also gives, for every signal pin, the metal and cut area of its net inside the partition by layer (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``) and, behind a gate, the cumulative ratio on the pin's layer (``ANTENNAMAXAREACAR``), and every partition input's first buffer sits at the row end beside its pin, 10 to 15 um of wire away. The top's OpenROAD check reads only the gate and diffusion areas. In release 1.1, where the first gate lay 13 to 18 um inside the partition behind hold cells, the stricter antenna deck of the sign-off tool's notes, which credits only diodes, reported 7 nets of the frozen top at cumulative ratios from 200.0 to 233.1 against 200, six of them ending at a gate inside a partition (run record *Release 1.1*). The deck has not yet been run on a release 1.2 build.
 
 Known limitations
 -----------------
 
 * The timing views describe ``func`` mode only. ``scan_en`` and ``test_mode`` carry no arcs, because the mode holds them at 0. To time scan shift, use the netlist and SPEF with the ``shift`` SDCs.
-* The top's input edge limits are those of its SDC's drivers, 0.014 to 0.176 ns by pin and corner in the release 1.1 build. A weaker driver or a long wire at a pin breaks them, and the block's timing was not judged for a slower edge. The partition's 0.4 ns limit is looser because its inputs come from the top's own buffers.
-* The LEFs give no ``ANTENNAPARTIALMETALAREA``. The metal inside the block that a pin's net reaches is therefore not added to your wires' area, and the block's own check judges it only against its own gates.
+* The top's data inputs are timed with the chip input edge of 0.375 ns at the slow corner. ``core_rst_n``, ``scan_en`` and ``test_mode`` run a long way inside the top before their first buffer, so the same route gives them 0.40 to 0.46 ns at their pins: drive them harder or over a shorter route.
+* The top's LEF gives no ``ANTENNAPARTIALMETALAREA`` for its own pins, only the partition's LEF does.
 * The delivered SDCs are one file for each mode and corner (section *Constraints*). A tool that takes one SDC for all corners needs the file of the corner that it times.
 * The timing views assume a sharp edge at each clock pin, so a path from a partition's output, timed at the top on the partition's views, can read about 0.08 ns earlier than in the flat netlist. The project times both levels flat (``scripts/flat_timing_run``), and that figure is the one in the README.
-* Seven of the top's nets break the stricter antenna deck of the sign-off tool's notes, two of them above the ratio of 220 that the notes let stand (section *Antennas*). Sign-off's antenna check passes them.
+* In release 1.1, seven of the top's nets broke the stricter antenna deck of the sign-off tool's notes, two of them above the ratio of 220 that the notes let stand (section *Antennas*). Sign-off's antenna check passed them. Release 1.2 puts each partition input's first buffer at its pin to remove the cause, and has not yet been checked with that deck.
+* ``scan_en`` is held constant in both sign-off modes, so its fall before the first capture edge after a scan shift is not timed inside the partitions. Drop ``scan_en`` at least one shift period (50 ns) before the capture edge (design review, C6).

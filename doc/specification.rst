@@ -1343,4 +1343,4 @@ The chip holds four partitions and the top, 138,874 standard cells and 8 SRAMs, 
 * Hold buffers meet hold at the fast corner with 0.1 ns of margin, on functional and scan shift paths, since the scan flip-flops check their scan input whatever ``scan_en`` holds.
 * Antenna diodes sit where the antenna check of each level finds a violation. The top's check reads the gate and diffusion areas that the partition's abstract gives on its pins.
 
-Two choices are larger than any limit needs, and were kept: the tree builder sizes every clock buffer as ``sg13g2_buf_16`` (10.7% of the partition's cell area), and it adds 224 dummy loads to balance its branches.
+In the release 1.1 build the tree builder sized every clock buffer as ``sg13g2_buf_16`` (10.7% of the partition's cell area) and added 224 dummy loads to balance its branches. The trees are now sized by load and carry no dummy loads (section *Clock trees*), which took about 41,000 um2 of cells out of the partition in the first trial (run record *Clock trees and power*).
