@@ -95,8 +95,10 @@ if {$level ne $partition} {
     balance_partition_pins sg13g2_buf_4 0.06
 }
 
-# Keep later repairs off the clock buffers
-# Setup repair took out the leaf buffers that the steps above add, as it would any other buffer.
+# Keep later repairs off the clock buffers, once their supplies are connected
+# Setup repair took out the leaf buffers that the steps above add, as it would any other buffer, and
+# global_connect skips a dont_touch cell, which left the added buffers' supply pins open.
+global_connect
 set held 0
 foreach item [clock_buffers] {
     set_dont_touch [get_cells [[lindex $item 0] getName]]
