@@ -236,3 +236,53 @@ Each row is one flow run that decided something. The record beside it gives the 
      - 0
      - 155,933
      - `release 1.1 <2026-12-21-release-1.1.rst>`_
+   * - clock trial
+     - ``afc_stream``
+     - GDS
+     - +0.075 in the flow
+     - 0
+     - +0.087 in the flow
+     - 0
+     - 0
+     - 553,802
+     - `clock trees and power <2026-12-22-clock-trees-and-power.rst>`_
+   * - clock trial
+     - ``otaru_afc``
+     - GDS, pair skew 0.733 ns
+     - +0.028 in the flow
+     - 0
+     - +0.079 in the flow
+     - 0
+     - 0
+     - 148,256
+     - `clock trees and power <2026-12-22-clock-trees-and-power.rst>`_
+   * - release 1.2 builds at ``12895d5``, ``853af48``, ``c28b554``
+     - ``afc_stream``
+     - stopped in the clock, route and finish stages
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `clock trees and power <2026-12-22-clock-trees-and-power.rst>`_
+   * - release 1.2 candidate ``d62ad15``
+     - ``afc_stream``
+     - GDS, partition skew 0.586 ns
+     - -0.031 in the flow
+     - -0.031
+     - +0.094 in the flow
+     - 0
+     - 0
+     - 563,406
+     - `clock trees and power <2026-12-22-clock-trees-and-power.rst>`_
+   * - release 1.2 candidate ``d62ad15``
+     - ``otaru_afc``
+     - GDS, pair skew 0.541 ns
+     - +0.077 in the flow
+     - 0
+     - +0.096 in the flow
+     - 0
+     - 0
+     - 143,746
+     - `clock trees and power <2026-12-22-clock-trees-and-power.rst>`_
