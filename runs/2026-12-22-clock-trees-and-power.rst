@@ -328,15 +328,26 @@ Before and after, release candidate
      - 
    * - flat setup / hold (ns)
      - +0.010 / +0.010
-     - FLAT_PENDING
-     - 
+     - -0.031 / +0.026
+     - met at every level and flat, setup missed flat
 
 Clock buffers and hold buffers are counted by ``scripts/clock_tree_report`` (cells driving clock nets, and ``sg13g2_dlygate4sd3_1`` cells). The clock figures of release 1.1 are with sign-off's extraction, the candidate's with the flow's.
+
+``scripts/flat_timing_run`` on the candidate's two frozen levels, with the flow's extraction:
+
+.. code-block:: text
+
+   FIGURE flat_setup_wns_ns -0.031
+   flat_timing: FAIL setup slack -0.031 ns at the slow corner
+   FIGURE flat_hold_wns_ns 0.026
+   flat_timing: PASS hold slack 0.026 ns at the fast corner
+
+The failing path is the recovery check from the top's core reset synchronizer (``u_core_reset.synchronized_rst_n_reg``) to ``u_stream3/rot_east[0]_reg``, the same pair of clocks that sets the pair skew: the reset leaves a top register at 3.67 ns and reaches partition registers that their tree clocks from 3.13 ns.
 
 What was not run
 ----------------
 
-Sign-off was not run on the candidate, except the two power analyses above, and its ECO stages were still running when this record was written. The four sign-off configurations, the project's other checks, ``make handoff``, the stricter antenna deck on the new tops, and the mutants and coverage of sign-off's draw on the gated RTL in a full run are open. The partition's skew and the pair skew miss their targets at the slow corner, and the partition's setup missed by 0.031 ns in the flow's own final report.
+Sign-off was not run on the candidate, except the two power analyses above, and its ECO stages were still running when this record was written. The four sign-off configurations, the project's other checks, ``make handoff``, the stricter antenna deck on the new tops, and the mutants and coverage of sign-off's draw on the gated RTL in a full run are open. The partition's skew and the pair skew miss their targets at the slow corner, the partition's setup missed by 0.031 ns in the flow's own final report, and flat setup missed by 0.031 ns on the reset's recovery check.
 
 .. image:: img/otaru_afc_candidate_1.2.png
    :width: 60%
