@@ -344,10 +344,20 @@ Clock buffers and hold buffers are counted by ``scripts/clock_tree_report`` (cel
 
 The failing path is the recovery check from the top's core reset synchronizer (``u_core_reset.synchronized_rst_n_reg``) to ``u_stream3/rot_east[0]_reg``, the same pair of clocks that sets the pair skew: the reset leaves a top register at 3.67 ns and reaches partition registers that their tree clocks from 3.13 ns.
 
+The candidate's ECO stages then rebuilt the partition's kit-update ECO on its new frozen database. ``scripts/eco_compare`` held it to the frozen one, and the flow's final report gave setup +0.135 ns:
+
+.. code-block:: text
+
+   eco_compare: PASS kept cells: 32726 of 32811 frozen standard cells in place (99.74%, at least 95% wanted), 0 of them resized, 85 moved or removed, 210 new
+   eco_compare: PASS outline: die 0 0 3133440 495180, core 9600 3780 3123840 491400
+   eco_compare: PASS pins: 191 pins, 272 shapes, 0 pins differ
+   eco_compare: PASS macros: 2 macros, 0 moved or missing, 0 new
+   eco_compare: PASS power grid: 30211 special shapes, 0 missing, 0 new
+
 What was not run
 ----------------
 
-Sign-off was not run on the candidate, except the two power analyses above, and its ECO stages were still running when this record was written. The four sign-off configurations, the project's other checks, ``make handoff``, the stricter antenna deck on the new tops, and the mutants and coverage of sign-off's draw on the gated RTL in a full run are open. The partition's skew and the pair skew miss their targets at the slow corner, the partition's setup missed by 0.031 ns in the flow's own final report, and flat setup missed by 0.031 ns on the reset's recovery check.
+Sign-off was not run on the candidate, except the two power analyses above, and its ECO top was still being built when this record was written, so the banned-cell count and the ECO top's comparison are not measured. The four sign-off configurations, the project's other checks, ``make handoff``, the stricter antenna deck on the new tops, and the mutants and coverage of sign-off's draw on the gated RTL in a full run are open. The partition's skew and the pair skew miss their targets at the slow corner, the partition's setup missed by 0.031 ns in the flow's own final report, and flat setup missed by 0.031 ns on the reset's recovery check.
 
 .. image:: img/otaru_afc_candidate_1.2.png
    :width: 60%
