@@ -354,10 +354,30 @@ The candidate's ECO stages then rebuilt the partition's kit-update ECO on its ne
    eco_compare: PASS macros: 2 macros, 0 moved or missing, 0 new
    eco_compare: PASS power grid: 30211 special shapes, 0 missing, 0 new
 
+The ECO top followed, and ``scripts/eco_compare`` passed it as well:
+
+.. code-block:: text
+
+   eco_compare: PASS kept cells: 8655 of 8709 frozen standard cells in place (99.38%, at least 95% wanted), 6 of them resized, 54 moved or removed, 128 new
+   eco_compare: PASS outline: die 0 0 3332640 2082780, core 2880 3780 3329760 2079000
+   eco_compare: PASS pins: 294 pins, 369 shapes, 0 pins differ
+
+The build's sign-off run of ``afc_stream`` had printed these checks when this record was written, two of them failing:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 19 items passed, 165 s
+           fail fanout/shift/fast_1p32V_m40C: 3 pins over; worst clkbuf_0_u_backend.u_code.g_finger[0].u_pending.gated_clk/X 16 (at most 8), clkbuf_0_u_backend.u_code.g_finger[1].u_pending.gated_clk/X 16 (at most 8)
+   FAIL  slack        40 of 42 items passed, 181 s
+           fail setup/func/slow_1p08V_125C: -0.03103 ns (at least 0), u_sample_input.beat_phase[2]_reg/Q to u_derotator.shifted_i_even[3]_reg/D; 1 of 9080 endpoints miss, by 0.03103 ns in all
+           fail removal/shift/fast_1p32V_m40C: -0.005614 ns (at least 0), rst_n to chip_q[3]_reg/RESET_B; 1 of 283 endpoints miss, by 0.005614 ns in all
+
+The clock stage had split those three nets of 16 pins into two groups each (``check: PASS clock nets of fanout 8 at most after splitting 7``), so a later step undid the split. Which one was not found. The setup miss is the derotator's path that the ECO's useful skew served in release 1.1, and the removal miss is the partition's reset into a chip register in shift mode. Lock, design, size, structure, antenna, crossings, placement, grid, equivalence, bench, macros, parasitics, corners and coverage passed.
+
 What was not run
 ----------------
 
-Sign-off was not run on the candidate, except the two power analyses above, and its ECO top was still being built when this record was written, so the banned-cell count and the ECO top's comparison are not measured. The four sign-off configurations, the project's other checks, ``make handoff``, the stricter antenna deck on the new tops, and the mutants and coverage of sign-off's draw on the gated RTL in a full run are open. The partition's skew and the pair skew miss their targets at the slow corner, the partition's setup missed by 0.031 ns in the flow's own final report, and flat setup missed by 0.031 ns on the reset's recovery check.
+The candidate's sign-off runs had not finished, beyond the checks of ``afc_stream`` above and the two power analyses, and the banned-cell count of its ECO netlists was not taken. The four sign-off configurations, the project's other checks, ``make handoff``, the stricter antenna deck on the new tops, and the mutants and coverage of sign-off's draw on the gated RTL in a full run are open. The partition's skew and the pair skew miss their targets at the slow corner, the partition's setup missed by 0.031 ns in the flow's own final report, and flat setup missed by 0.031 ns on the reset's recovery check.
 
 .. image:: img/otaru_afc_candidate_1.2.png
    :width: 60%
