@@ -230,13 +230,30 @@ foreach plan $plans {
 }
 global_connect
 
-# Delay the clock of the registers that end the update's setup misses
-# On the partition these are mostly the derotator's shift registers, which the input phase reaches
-# through about 25 levels of logic, while their own paths keep about 4 ns. Each round puts two buffers,
-# about 0.2 ns, between a leaf clock net and the clock pins of the registers still short of the setup
-# margin. Only registers whose paths onward keep 1 ns of setup slack are delayed, and the repair stage
-# mends the hold that it costs.
+# Delay the clock of the registers that end the update's setup misses, inside the frozen tree's spread
+# On the partition these are mostly the derotator's sample registers, which the input phase reaches
+# through about 25 levels of logic, while their own paths keep about 4 ns. Each round puts one
+# sg13g2_buf_2 (about 0.1 ns) in front of the clock pin of each register still short of the setup margin
+# whose paths onward keep 1 ns of setup slack. A buffer that would clock its register later than the
+# latest sink of its clock before the ECO, less a guard, is taken out again, so that the ECO keeps the
+# frozen tree's skew (release 1.2: with two buffers a round and no bound, the partition's skew rose from
+# 0.368 to 0.820 ns). Each register gets a buffer of its own, since a leaf's registers can lie far apart:
+# one buffer for the short registers of a leaf drove three of them up to 225 um apart, and routed it
+# clocked shifted_i_odd[5] at 2.749 ns (with derates), about 0.13 ns later than its estimate here, where
+# the new net's wire is not yet known; the partition's skew then read 0.437 ns. The guard of 0.06 ns
+# keeps room for the wire of the new nets. The repair stage mends the hold that the delays cost.
+source flow/clock_sizing.tcl
+map_clock_pins
+set latest {}
+dict for {clock values} [clock_sink_latencies] {
+    dict set latest $clock [tcl::mathfunc::max {*}$values]
+    puts [format "eco: %s sinks from %.3f to %.3f ns before the clock delays" $clock \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+set skew_guard 0.06
 set skew_group 0
+set skew_kept 0
+set skew_undone 0
 for {set round 1} {$round <= 4} {incr round} {
     set late_pins {}
     foreach cell [get_cells -filter "ref_name =~ sg13g2_*df*" *] {
@@ -245,19 +262,57 @@ for {set round 1} {$round <= 4} {incr round} {
         if {![string is double -strict $slack] || $slack >= $::env(SETUP_MARGIN)} continue
         set onward [get_property [get_pins $name/Q] slack_max]
         if {![string is double -strict $onward] || $onward < 1.0} continue
-        set clock_pin [get_pins $name/CLK]
-        dict lappend late_pins [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+        set clock_pin [find_clock_pin $name/CLK]
+        dict set late_pins $name [list [list $name $clock_pin]]
     }
-    if {![dict size $late_pins]} break
-    dict for {net pins} $late_pins {
-        foreach stage {a b} {
-            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
-                -buffer_name eco_skew_${skew_group}_$stage -net_name eco_skew_net_${skew_group}_$stage
-        }
+    set delayed 0
+    dict for {net_name members} $late_pins {
+        set pins [lmap member $members {lindex $member 1}]
+        set load [sta::sta_to_db_pin [lindex $pins 0]]
+        set old_net [$load getNet]
+        set buffer_name eco_skew_$skew_group
+        set new_net_name eco_skew_net_$skew_group
         incr skew_group
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name $buffer_name -net_name $new_net_name
+        # The resizer may add a number to the names that it is given, so the new net is found from a load
+        mark_clock_net $load
+        set new_net [$load getNet]
+        set buffer NULL
+        foreach iterm [$new_net getITerms] {
+            if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+        }
+        if {$new_net eq $old_net || $buffer eq "NULL"} { fail "insert_buffer put no buffer in front of [lindex $members 0 0]" }
+        set buffer_name [$buffer getName]
+        # Read the registers' clock arrival behind the new buffer
+        set over {}
+        foreach member $members {
+            lassign $member name pin
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] != 1} { fail "$name/CLK has [llength $clocks] clocks" }
+            set arrival [get_property $pin arrival_max_rise]
+            set bound [expr {[dict get $latest [get_name [lindex $clocks 0]]] - $skew_guard}]
+            if {$arrival > $bound} { lappend over [format "%s %.3f > %.3f" $name $arrival $bound] }
+        }
+        if {$over eq {}} {
+            incr delayed [llength $members]
+            incr skew_kept
+            continue
+        }
+        # Take the buffer out again: the loads go back to the net that it split
+        foreach iterm [$new_net getITerms] {
+            if {[$iterm getInst] eq $buffer} continue
+            $iterm disconnect
+            $iterm connect $old_net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $new_net
+        incr skew_undone
+        puts "eco: round $round took $buffer_name out again: [join $over {, }]"
     }
-    puts "eco: round $round delayed the clock of [llength [concat {*}[dict values $late_pins]]] registers, slow WNS [format %.3f [expr {[sta::worst_slack_scene slow max] * 1e9}]] ns"
+    puts "eco: round $round delayed the clock of $delayed registers, slow WNS [format %.3f [expr {[sta::worst_slack_scene slow max] * 1e9}]] ns"
+    if {$delayed == 0} break
 }
+puts "eco: $skew_kept clock delay buffers kept, $skew_undone taken out for the frozen latest sink less $skew_guard ns"
 write_summary $build_dir/eco_skew.rpt
 
 # Repair load, slew and setup on the raised wires, by sizing and buffering
