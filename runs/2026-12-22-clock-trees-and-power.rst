@@ -1,7 +1,7 @@
 Clock trees and power
 =====================
 
-Release 1.1 signed off with the tree builder's default trees: every clock buffer an ``sg13g2_buf_16``, 224 dummy loads in a partition and 37 at the top, and 13.08 of the partition's 29.52 mW of workload power in the clock. This work designed both levels' trees from the floorplan and the clock gates, gated the register groups that hold most of the time, moved each partition input's first buffer to its pin, timed the top's inputs with the chip's edge, and started release 1.2. Release 1.2 was built and signed off from commit ``443a3be`` (section *Release build*); the sections before it record the attempts and the candidate that failed. Slack is in ns at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C). Clock figures are without derates, from ``scripts/clock_tree_report`` unless a line says otherwise.
+Release 1.1 signed off with the tree builder's default trees: every clock buffer an ``sg13g2_buf_16``, 224 dummy loads in a partition and 37 at the top, and 13.08 of the partition's 29.52 mW of workload power in the clock. This work designed both levels' trees from the floorplan and the clock gates, gated the register groups that hold most of the time, moved each partition input's first buffer to its pin, timed the top's inputs with the chip's edge, and started release 1.2. Release 1.2 was first built and signed off from commit ``443a3be`` (section *Release build*); the sections before it record the attempts and the candidate that failed. Its ECO partition missed the skew target, and release 1.2 was built again from commit ``ce4bc1e`` (run record *Release 1.2 rebuild*). Slack is in ns at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C). Clock figures are without derates, from ``scripts/clock_tree_report`` unless a line says otherwise.
 
 .. image:: img/afc_stream_clock_tree_trial_1.2.png
    :width: 90%

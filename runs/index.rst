@@ -326,3 +326,53 @@ Each row is one flow run that decided something. The record beside it gives the 
      - 0
      - 142,717
      - `clock trees and power <2026-12-22-clock-trees-and-power.rst>`_
+   * - ECO skew attempt 3b ``ce4bc1e``
+     - ``afc_stream_eco``
+     - finish (development build)
+     - +0.043
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 569,099
+     - `release 1.2 rebuild <2026-12-22-release-1.2-rebuild.rst>`_
+   * - release 1.2 ``ce4bc1e``
+     - ``afc_stream``
+     - SIGNOFF PASS
+     - +0.120
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 567,749
+     - `release 1.2 rebuild <2026-12-22-release-1.2-rebuild.rst>`_
+   * - release 1.2 ``ce4bc1e``
+     - ``otaru_afc``
+     - SIGNOFF PASS
+     - +0.390
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 141,683
+     - `release 1.2 rebuild <2026-12-22-release-1.2-rebuild.rst>`_
+   * - release 1.2 ``ce4bc1e``
+     - ``afc_stream_eco``
+     - SIGNOFF PASS, skew 0.380 ns
+     - +0.043
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 569,099
+     - `release 1.2 rebuild <2026-12-22-release-1.2-rebuild.rst>`_
+   * - release 1.2 ``ce4bc1e``
+     - ``otaru_afc_eco``
+     - SIGNOFF PASS
+     - +0.463
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 142,407
+     - `release 1.2 rebuild <2026-12-22-release-1.2-rebuild.rst>`_
