@@ -92,7 +92,7 @@ Every own check passed but one. Four-state simulation, the latency probe, flat t
    ... (nine such lines, one for each clock delay buffer)
    census: FAIL 9 unclassified and 0 unplaced instances
 
-The census knew the ECO's clock delay buffers by the old names (``eco_skew_<group>_a``), and the resizer now appends its own number to ``eco_skew_<n>``. With that name added to ``scripts/cell_census``, it passed on the same databases (``census: PASS, every one of 101192 instances has exactly one class``, 9 ECO clock delay buffers of 82 um2) and still refused its bad case ``census_stray_cell``. ``make signoff`` itself therefore ended with status 2, and was not run again.
+The census knew the ECO's clock delay buffers by the old names (``eco_skew_<group>_a``), and the resizer now appends its own number to ``eco_skew_<n>``. With that name added to ``scripts/cell_census``, it passed on the same databases (``census: PASS, every one of 101192 instances has exactly one class``, 9 ECO clock delay buffers of 82 um2) and still refused its bad case ``census_stray_cell``. ``make signoff`` itself therefore ended with status 2, and was not run again. ``make checks-eco THREADS=12`` of the commit with the fix, in the release clone on the same build, then ended with status 0: banned cells, four-state simulation, flat timing (+0.042 / +0.096 ns), the clock report, scan shift and the census of both ECO levels passed.
 
 The clock report of the release build:
 
@@ -166,4 +166,4 @@ The release build's frozen and ECO tops.
 What was not run
 ----------------
 
-``make signoff`` was not run again after the census's fix, so no single run of this commit ended with status 0. The kit's extra DRC rules were not run on release 1.2's partition GDS (two runs on the development build's identical partitions were stopped unfinished). Why the top's clock stage does not repeat exactly at a fixed ``THREADS`` was not traced, nor why the ECO top's stage reports read about -2.4 ns on the repair SDC. The ECO partition's derotator path keeps +0.043 ns, short of the flow's 0.15 ns setup margin.
+``make signoff`` was not run again after the census's fix, so no single ``make signoff`` ended with status 0; the frozen half's checks passed inside it and the ECO half's in ``make checks-eco`` afterwards. The kit's extra DRC rules were not run on release 1.2's partition GDS (two runs on the development build's identical partitions were stopped unfinished). Why the top's clock stage does not repeat exactly at a fixed ``THREADS`` was not traced, nor why the ECO top's stage reports read about -2.4 ns on the repair SDC. The ECO partition's derotator path keeps +0.043 ns, short of the flow's 0.15 ns setup margin.
