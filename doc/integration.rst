@@ -267,7 +267,7 @@ Software sequence
 
 An assignment takes effect at a symbol boundary of the local time base (every 9,216 cycles, 1,024 windows), so the finger's record must describe the code state at the chip that its position reads in that frame. ``ASSIGN`` applies at the next boundary if the ``ring_clk`` edge that samples its byte 2 comes 20 core cycles or more before it, and at the boundary after that if the edge comes 19 or fewer before it (interface document, *Configuration bus*).
 
-To plan the boundary, read ``TIME1``, ``TIME0`` and ``TIME1`` again just before the staging writes. Each read is a frame of its own and can come from another snapshot, so read them again if the two ``TIME1`` values differ. They give the period and the window of a snapshot that can be 6.8 windows old at 20 MHz (interface document, *Crossing*). Estimate the window in which ``ASSIGN``'s byte 2 is sampled as the window that ``TIME`` shows, plus the ring cycles from the byte 2 of the ``TIME0`` read to that of ``ASSIGN``. Count 11 ring cycles, a frame of three bytes and eight idle cycles, for each frame after the ``TIME0`` read, ``ASSIGN`` included. At 20 MHz that is 8.45 windows per frame, or 135.2 windows for a second ``TIME1`` read, 14 staging writes and ``ASSIGN``. Byte 2 comes no earlier than this estimate. It can come up to 7.7 windows later, because ``TIME`` counts whole windows and its snapshot is old, and later still by any idle cycles that your software adds. Add 20 core cycles (2.2 windows) to the estimate, and call the window of the result in its period ``W`` and the longest delay that your software can add, in windows, ``D``. If ``W + D`` is below 1016, stage the record for the boundary at the end of that period. Otherwise stage it for the boundary at the end of the next period, and send ``ASSIGN`` only once a read of ``TIME1`` shows that next period.
+To plan the boundary, read ``TIME1``, ``TIME0`` and ``TIME1`` again just before the staging writes. Each read is a frame of its own and can come from another snapshot, so read them again if the two ``TIME1`` values differ. They give the period and the window of a snapshot that can be 6.9 windows old at 20 MHz (interface document, *Crossing*). Estimate the window in which ``ASSIGN``'s byte 2 is sampled as the window that ``TIME`` shows, plus the ring cycles from the byte 2 of the ``TIME0`` read to that of ``ASSIGN``. Count 11 ring cycles, a frame of three bytes and eight idle cycles, for each frame after the ``TIME0`` read, ``ASSIGN`` included. At 20 MHz that is 8.45 windows per frame, or 135.2 windows for a second ``TIME1`` read, 14 staging writes and ``ASSIGN``. Byte 2 comes no earlier than this estimate. It can come up to 8 core cycles and 9 ring cycles later, because ``TIME`` counts whole windows and its snapshot is old (7.8 windows at 20 MHz), and later still by any idle cycles that your software adds. Add 20 core cycles (2.2 windows) to the estimate, and call the window of the result in its period ``W`` and the longest delay that your software can add, in windows, ``D``. If ``W + D`` is at most 1022 less the core cycles in one ring cycle (1015 at 20 MHz, 1008 at 10 MHz), stage the record for the boundary at the end of that period. Otherwise stage it for the boundary at the end of the next period, and send ``ASSIGN`` only once a read of ``TIME1`` shows that next period.
 
 Sent after ``ASSIGN``'s eight idle cycles, the reads of step 4 have their byte 2 at least 11 ring cycles after that of ``ASSIGN``, so their snapshot is newer than the ``ASSIGN``.
 

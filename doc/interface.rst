@@ -289,7 +289,7 @@ Each write to a core register crosses on its own, as an address and a data byte 
 
 While the core is in reset it accepts no crossing. A write whose request is still raised when the core leaves reset lands then, and a second write meanwhile sets ``OVERRUN``. Once the core has applied a write, the ring drops the request at the third ``ring_clk`` edge after byte 2. A core reset clears the core's acknowledge, so a reset that asserts before the first of those edges leaves the request raised until the core applies the write again. A write that the core applied just before a core reset is therefore applied again after it if the reset asserts less than one ring cycle after byte 2 is sampled, or ends about 3 core cycles or more before the third ``ring_clk`` edge after byte 2. Otherwise a write that the core applied before the reset is lost with the rest of the configuration.
 
-The core sends its status to the mirror by a handshake of the same kind, as one snapshot of ``tcxo_word``, ``rot_word``, the frequency error, ``STATUS``, the flags and the local time, repeated as fast as the handshake allows. The snapshot's held registers in the core have no reset, so a snapshot whose request the ring's synchronizer has sampled when the core reset asserts lands whole. One whose request it has not yet sampled is lost, and the mirror keeps the previous snapshot until the core sends again. A ring read of a status register returns the last snapshot that landed. Its values are at most 9 ring cycles older than the ``ring_clk`` edge that samples the read's byte 2, which is 61 core cycles at 20 MHz.
+The core sends its status to the mirror by a handshake of the same kind, as one snapshot of ``tcxo_word``, ``rot_word``, the frequency error, ``STATUS``, the flags and the local time, repeated as fast as the handshake allows. The snapshot's held registers in the core have no reset, so a snapshot whose request the ring's synchronizer has sampled when the core reset asserts lands whole. One whose request it has not yet sampled is lost, and the mirror keeps the previous snapshot until the core sends again. A ring read of a status register returns the last snapshot that landed. Once the first snapshot after a core reset has landed, each snapshot lands 2 to 3 ring cycles after the core takes it and the next one lands 6 ring cycles after it, so a read's values are less than 9 ring cycles older than the ``ring_clk`` edge that samples the read's byte 2. At 20 MHz that is 450 ns, 62.2 core cycles or 6.9 windows.
 
 Orders that are free and outcomes where requests meet
 -----------------------------------------------------

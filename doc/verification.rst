@@ -32,7 +32,7 @@ Bench runs
    * - ``crystal_bits``
      - a pilot whose phase falls 0.01 rad per symbol on every stream, finger 0 of both carriers, crystal-loop updates with KP 12 and KI 0 and then KP 15 and KI 7, and ``ROT``, ``TCXO`` and ``tcxo_word`` checked against the specification's arithmetic after each update
    * - ``ring_reset_mirror``
-     - the status mirror after a ring reset of 3,000 ring cycles in mid-traffic and after a ring clock that starts at core cycle 25,000: twelve back-to-back reads of ``TIME0``, ``TIME1`` and ``STATUS`` from the first ring cycle after the reset, each 0 until a snapshot taken after the reset can have landed (the read whose byte 2 is sampled at the seventh ring edge after ``ring_rst_n`` rises) and then a snapshot between 13 and 61 core cycles old, against the bench's own window count
+     - the status mirror after a ring reset of 3,000 ring cycles in mid-traffic and after a ring clock that starts at core cycle 25,000: twelve back-to-back reads of ``TIME0``, ``TIME1`` and ``STATUS`` from the first ring cycle after the reset, each 0 until a snapshot taken after the reset can have landed (the read whose byte 2 is sampled at the seventh ring edge after ``ring_rst_n`` rises) and then a snapshot between 13 and 61 core cycles old, against the bench's own window count. After a ring reset the core takes each snapshot at least 2 core cycles after the ready flag rises, so the bench holds it to 2 core cycles inside the interface's bound of 9 ring cycles (62.2 core cycles), which also covers a first snapshot after a core reset that the core can take at any point of the ring cycle; no run checks the age of that first snapshot
    * - ``crystal_follow``
      - a crystal that follows ``tcxo_word`` at once: a pilot on two paths with noise on both carriers, whose offset is ``F0 - 64 x (tcxo_word - 8192)`` units of ``rot_word``, two fingers per carrier, ``DLL_GAIN`` 200 and the default ``FLL_GAIN``. After 40 intervals with F0 = -1,400 and, after a core reset, 48 with F0 = +1,600, ``tcxo_word`` must be within one unit of ``8192 + floor(F0 / 64)`` and ``rot_word`` less its proportional step must be 0 to 64. With the default gains the error falls by about 7% an interval, so the second part needs 44 intervals to come within one unit
 
