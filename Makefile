@@ -114,7 +114,7 @@ cts-stream: stitch-stream
 
 route-stream: cts-stream
 	@$(stage) $(stream) route $(stream_dir)/route.odb \
-		"flow/route.tcl flow/common.tcl flow/corners.tcl $(stream_dir)/cts.odb $(kit_views) $(corner_views) constraints/$(stream).func.sdc constraints/$(stream).repair.sdc" \
+		"flow/route.tcl flow/common.tcl flow/corners.tcl flow/diodes.tcl $(stream_dir)/cts.odb $(kit_views) $(corner_views) constraints/$(stream).func.sdc constraints/$(stream).repair.sdc" \
 		"SDC=constraints/$(stream).repair.sdc $(stream_layers) $(stream_adjustments) $(stream_repair_settings)" \
 		"$(openroad) flow/route.tcl"
 
@@ -132,7 +132,7 @@ repair-stream: extract-stream
 
 finish-stream: repair-stream
 	@$(stage) $(stream) finish "$(stream_dir)/final.odb $(stream_dir)/final.def $(stream_dir)/final.v $(stream_dir)/final.spef $(stream_dir)/final_slow.spef $(stream_dir)/final_typ.spef $(stream_dir)/final_fast.spef $(stream_dir)/final.gds $(stream_dir)/final.png" \
-		"flow/finish.tcl flow/common.tcl flow/corners.tcl flow/stream.py flow/route_picture.sh flow/route_picture.py $(stream_dir)/repair.odb $(kit_views) $(corner_views) $(kit_gds) constraints/$(stream).func.sdc" \
+		"flow/finish.tcl flow/common.tcl flow/corners.tcl flow/diodes.tcl flow/stream.py flow/route_picture.sh flow/route_picture.py $(stream_dir)/repair.odb $(kit_views) $(corner_views) $(kit_gds) constraints/$(stream).func.sdc" \
 		"SDC=constraints/$(stream).func.sdc $(stream_layers) $(stream_repair_settings)" \
 		"$(openroad) flow/finish.tcl \
 		&& klayout -zz -r flow/stream.py -rd layout=$(stream_dir)/final.def -rd top=$(stream) \
@@ -191,7 +191,7 @@ cts-top: stitch-top
 
 route-top: cts-top
 	@$(stage) $(top) route $(top_dir)/route.odb \
-		"flow/route.tcl flow/common.tcl flow/corners.tcl $(top_dir)/cts.odb $(stream_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc" \
+		"flow/route.tcl flow/common.tcl flow/corners.tcl flow/diodes.tcl $(top_dir)/cts.odb $(stream_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc" \
 		"PARTITION_DIR=$(stream_dir) SDC=constraints/$(top).func.sdc $(top_layers) $(top_adjustments) $(top_repair_settings)" \
 		"$(openroad) flow/route.tcl"
 
@@ -209,7 +209,7 @@ repair-top: extract-top
 
 finish-top: repair-top
 	@$(stage) $(top) finish "$(top_dir)/final.odb $(top_dir)/final.def $(top_dir)/final.v $(top_dir)/final.spef $(top_dir)/final.gds $(top_dir)/final.png" \
-		"flow/finish.tcl flow/common.tcl flow/corners.tcl flow/stream.py flow/route_picture.sh flow/route_picture.py $(top_dir)/repair.odb $(stream_views) $(stream_dir)/final.gds $(kit_views) $(corner_views) $(kit_gds) constraints/$(top).func.sdc" \
+		"flow/finish.tcl flow/common.tcl flow/corners.tcl flow/diodes.tcl flow/stream.py flow/route_picture.sh flow/route_picture.py $(top_dir)/repair.odb $(stream_views) $(stream_dir)/final.gds $(kit_views) $(corner_views) $(kit_gds) constraints/$(top).func.sdc" \
 		"PARTITION_DIR=$(stream_dir) SDC=constraints/$(top).func.sdc $(top_layers) $(top_repair_settings)" \
 		"$(openroad) flow/finish.tcl \
 		&& klayout -zz -r flow/stream.py -rd layout=$(top_dir)/final.def -rd top=$(top) \

@@ -66,7 +66,7 @@ eco-repair-stream: eco-extract-stream
 
 eco-finish-stream: eco-repair-stream
 	@$(stage) $(stream_eco) finish "$(stream_eco_dir)/final.odb $(stream_eco_dir)/final.def $(stream_eco_dir)/final.v $(stream_eco_dir)/final.spef $(stream_eco_dir)/final_slow.spef $(stream_eco_dir)/final_typ.spef $(stream_eco_dir)/final_fast.spef $(stream_eco_dir)/final.gds $(stream_eco_dir)/final.png" \
-		"flow/finish.tcl flow/common.tcl flow/corners.tcl flow/stream.py flow/route_picture.sh flow/route_picture.py $(stream_eco_dir)/repair.odb $(kit_update_views) $(kit_views) $(corner_views) $(kit_gds) constraints/$(stream).func.sdc" \
+		"flow/finish.tcl flow/common.tcl flow/corners.tcl flow/diodes.tcl flow/stream.py flow/route_picture.sh flow/route_picture.py $(stream_eco_dir)/repair.odb $(kit_update_views) $(kit_views) $(corner_views) $(kit_gds) constraints/$(stream).func.sdc" \
 		"LEVEL=$(stream) SDC=constraints/$(stream).func.sdc $(stream_layers) $(stream_repair_settings) $(kit_update_settings)" \
 		"$(openroad) flow/finish.tcl \
 		&& klayout -zz -r flow/stream.py -rd layout=$(stream_eco_dir)/final.def -rd top=$(stream) \
@@ -113,7 +113,7 @@ eco-repair-top: eco-extract-top
 
 eco-finish-top: eco-repair-top
 	@$(stage) $(top_eco) finish "$(top_eco_dir)/final.odb $(top_eco_dir)/final.def $(top_eco_dir)/final.v $(top_eco_dir)/final.spef $(top_eco_dir)/final.gds $(top_eco_dir)/final.png" \
-		"flow/finish.tcl flow/common.tcl flow/corners.tcl flow/stream.py flow/route_picture.sh flow/route_picture.py $(top_eco_dir)/repair.odb $(stream_eco_views) $(stream_eco_dir)/final.gds $(kit_update_views) $(kit_views) $(corner_views) $(kit_gds) constraints/$(top).func.sdc" \
+		"flow/finish.tcl flow/common.tcl flow/corners.tcl flow/diodes.tcl flow/stream.py flow/route_picture.sh flow/route_picture.py $(top_eco_dir)/repair.odb $(stream_eco_views) $(stream_eco_dir)/final.gds $(kit_update_views) $(kit_views) $(corner_views) $(kit_gds) constraints/$(top).func.sdc" \
 		"LEVEL=$(top) PARTITION_DIR=$(stream_eco_dir) SDC=constraints/$(top).func.sdc $(top_layers) $(top_eco_repair_settings) $(kit_update_settings)" \
 		"$(openroad) flow/finish.tcl \
 		&& klayout -zz -r flow/stream.py -rd layout=$(top_eco_dir)/final.def -rd top=$(top) \

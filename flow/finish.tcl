@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/diodes.tcl
 
 load_stage repair
 set check_report $build_dir/finish_checks.rpt
@@ -27,6 +28,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 record_check "every supply pin connected" $open
+check_block_diodes
 
 # Write the database, the DEF and the netlist before extraction, which drops the router's patches
 write_db $build_dir/final.odb

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/diodes.tcl
 
 load_stage cts
 set check_report $build_dir/route_checks.rpt
@@ -9,6 +10,19 @@ file delete $check_report
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 read_constraints_after_tree
 set_parasitics_and_derates
+
+# Guard the hardened blocks' pins with antenna diodes
+# check_antennas sees neither an SRAM's nor a partition's own wire, and the kit's rule counts a driver or a
+# diode only from the layer that joins it to the gate. The check's repair alone can therefore leave a net
+# across a block's edge over the limit in the GDS, so each such pin gets a diode before global routing.
+set count [place_block_diodes]
+global_connect
+detailed_placement
+set problems {}
+if {[catch {check_placement -verbose} message]} { lappend problems $message }
+record_check "placement legal with the blocks' diodes" $problems
+puts "route: $count antenna diodes beside the hardened blocks' pins"
+check_block_diodes
 
 # Set the routing resources
 # Leaving more of Metal2 and Metal3 free speeds up detailed routing, which works hardest there.
@@ -56,6 +70,7 @@ global_connect
 set problems {}
 if {[catch {check_placement -verbose} message]} { lappend problems $message }
 record_check "placement legal after antenna repair" $problems
+check_block_diodes
 
 # Route in detail
 set route_options [list -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1]

@@ -30,11 +30,11 @@ Every OpenROAD run uses `THREADS` threads, 4 by default, so that repeated runs g
 | place | `place.tcl` | `place.odb`, `place.png` | checks constraints, macros and supplies, places the banks' capture registers at their pins, in the partition puts a buffer at the row end beside every input pin but the clock and the scan inputs and holds it there with its pin net, places, repairs and legalizes, and reports timing and area at the slow corner |
 | stitch | `stitch.tcl` | `stitch.odb`, `scan_chains.rpt` | stitches the chains again by location, removes the old chains' buffers, buffers every port but the clocks, in the partition holds the scan inputs' buffers beside their pins, repairs the new scan nets and traces every chain |
 | cts | `cts.tcl`, `clock_sizing.tcl` | `cts.odb` | builds the clock tree without dummy loads, gives every register on a branch net a leaf buffer, sizes every clock buffer by its load, trims branch and leaf sizes against the latency of the sinks below, at the top delays each partition's clock pin until its registers meet the top's median latency, reads the SDC again with the tree built, and repairs setup and hold at the slow and fast corners |
-| route | `route.tcl` | `route.odb` | routes globally and stops on overflow, repairs timing and antennas, and routes in detail |
+| route | `route.tcl`, `diodes.tcl` | `route.odb` | puts an antenna diode beside every pin of a hardened block that logic drives and beside every cell input that a block drives, routes globally and stops on overflow, repairs timing and antennas, and routes in detail |
 | extract | `extract.tcl` | `route_<corner>.spef` | extracts the routed wires with the kit's rules and writes one SPEF for each corner |
 | repair | `repair.tcl` | `repair.odb` | times the extracted wires at both corners, repairs load, slew, setup (by sizing, without pin swaps, which read better on the old wires than they route) and hold, routes the nets of every added, resized, moved or reconnected cell again and repairs their antennas |
 | repair, top | `repair.tcl`, then `edges.tcl` | `repair.odb`, `edges_<round>.rpt` | as above, and then in rounds: extracts the routed top, finds every partition input whose edge exceeds 80% of the views' 0.4 ns limit at either corner, sizes each such net's driver up to the smallest cell of its function that brings the edge under it (`EDGE_STEP=find`), legalizes the resized cells with every other cell held in place and routes their nets again (`EDGE_STEP=apply`); up to three rounds and a last look that only reports |
-| finish | `finish.tcl`, `stream.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final_<corner>.spef`, `final.gds`, `final.png` | places fill, writes the final views, extracts the wires and reports both corners, and streams the GDS |
+| finish | `finish.tcl`, `stream.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final_<corner>.spef`, `final.gds`, `final.png` | places fill, checks that every guarded block pin still has its diode, writes the final views, extracts the wires and reports both corners, and streams the GDS |
 | abstract | `abstract.tcl` | `afc_stream.lef`, `afc_stream_<corner>.lib` | writes the partition's abstract and one timing view for each corner, each corner in a session of its own, from the routed database and its extracted wires, without the SDC's port drivers and derates, which the top applies itself, and limits every input's edge in the views to 0.4 ns, since they assume a sharp one. The LEF gives each signal pin its gate and diffusion areas, the metal and cut area of its net inside the partition by layer, and behind a gate the cumulative area ratio |
 
 `common.tcl` is sourced by every OpenROAD stage. It reads the kit, the SRAM and, at the top, the partition's views, and holds the checks and helpers that several stages share. With `CORNERS` set it loads each named corner, as the stages after placement do with `slow fast`. `corners.tcl` holds what those stages share: reading the SDC again once the tree is built, setup repair, and the reports at both corners.
@@ -53,7 +53,9 @@ The top's floorplan puts soft placement blockages over the channels between the 
 
 The tree is built with sink clusters of at most 8, because the kit's fanout limit of 8 also binds the clock nets. A clock net that still drives more than 8 pins afterwards gets one `sg13g2_buf_8` for every 8 of them, so that all its pins keep the same number of stages. Its pins are found through a map of the clock pins, since `get_pins` misses escaped names (STA-0363) and `insert_buffer` given no pins only warns (RSZ-3015): in the release 1.2 candidate three gated roots of the partition kept 16 pins while the stage's check, which then listed no problems of its own, passed. The check now counts every clock net's pins, after the split and again at the end of the stage. The tree builder puts the clock gates on the macros' tree, and it clusters those as the registers. The sizing that follows makes a leaf later (a smaller size, or a buffer in front of it) only while every path that its registers launch keeps 0.3 ns of setup slack before the repair: the candidate's padding had put 0.15 ns in front of the leaf of `u_sample_input.beat_phase`, whose paths into the derotator then missed setup by 0.059 ns after the tree and by 0.031 ns at sign-off. The macros' tree and the registers' tree part at the root, so a path between a register and a gated branch keeps only 0.035 ns of reconvergence credit, and the derates open about 0.23 ns between its launch and capture at the slow corner. At the top the partitions' clock pins are sinks, balanced by the insertion delay that the partition's Liberty views give. Setup and hold are repaired at both corners after the tree, with 0.15 ns of setup margin at both levels, 0.1 ns of hold margin and 20% of margin on every load and slew limit, again at global route, and once more on the extracted wires of the routed database (the repair stage), which routes the nets that it touched again.
 
-Global routing leaves part of each layer free (`LAYER_ADJUSTMENTS` in the `Makefile`): 0.8 on Metal1, which serves pin access, 0.65 on Metal2 (0.4 at the top, whose narrow east column carries its wires north and south on Metal2 and Metal4), 0.5 on Metal3 and 0.15 above. A global route that overflows stops the stage before detailed routing and leaves `route_overflow.odb` and `route_congestion.rpt`. The partition routes signals on Metal1 to Metal5 and the top on Metal1 to TopMetal1. The partition's abstract gives every signal pin the gate area behind it and the diffusion area of its driver and of any diode on its net (`antenna_lef.tcl`, in the abstract stage), so the top's antenna check and repair judge the nets that cross a partition's edge, and diodes go only where the check needs them. Every partition input has its first buffer at the row end beside its pin (10 to 15 um of wire, since the core is inset 9.6 um), and the LEF gives that wire's metal area by layer (`ANTENNAPARTIALMETALAREA`), so a chip-level check that reads them sees the whole net.
+Global routing leaves part of each layer free (`LAYER_ADJUSTMENTS` in the `Makefile`): 0.8 on Metal1, which serves pin access, 0.65 on Metal2 (0.4 at the top, whose narrow east column carries its wires north and south on Metal2 and Metal4), 0.5 on Metal3 and 0.15 above. A global route that overflows stops the stage before detailed routing and leaves `route_overflow.odb` and `route_congestion.rpt`. The partition routes signals on Metal1 to Metal5 and the top on Metal1 to TopMetal1. The partition's abstract gives every signal pin the gate area behind it and the diffusion area of its driver and of any diode on its net (`antenna_lef.tcl`, in the abstract stage), so the top's antenna check and repair judge the nets that cross a partition's edge. Every partition input has its first buffer at the row end beside its pin (10 to 15 um of wire, since the core is inset 9.6 um), and the LEF gives that wire's metal area by layer (`ANTENNAPARTIALMETALAREA`), so a chip-level check that reads them sees the whole net.
+
+OpenROAD's antenna check reads neither an SRAM pin's own metal nor a partition's wire behind its pin, and it credits a driver or a diode on every layer. The kit's rule credits one only from the layer that joins it to the gate, so a net that the check passes can still break the rule in the GDS. Before global routing, the route stage therefore puts an `sg13g2_antennanp` just outside the block edge beside every input pin of an SRAM or a partition that logic drives, and one beside every cell input that such a block drives (`diodes.tcl`). Inputs from tie cells get none, since the tie cell sits beside its pins. Each diode takes the free site nearest its pin, where only fixed cells and other diodes count as taken, and is fixed there, and the legalizer then moves aside any cell that it covers, so that the diodes get the rows next to the pins ahead of the hold buffers. The check that each guarded pin has a diode on its net within 40 um runs after the placement, again after the global-route repair and in the finish stage, since a repair that buffers such a net can leave the diode on the driver's side. `repair_antennas` then adds diodes where OpenROAD's own check still finds a violation.
 
 The finish stage fills the rows with `sg13g2_fill_*` cells only, since the kit's decap cells break rule M1.b, and writes the database and the DEF before extraction, which drops the router's patches. `stream.py` streams the DEF with the kit's technology, layer map and cell layouts (the SRAM's and, at the top, the partition's `final.gds` too). It gives KLayout every LEF by its absolute path, because the kit's `.lyt` looks for them beside the DEF, and fails if a signal via of the DEF or a port's label is missing from the stream.
 
