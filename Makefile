@@ -126,7 +126,7 @@ extract-stream: route-stream
 
 repair-stream: extract-stream
 	@$(stage) $(stream) repair $(stream_dir)/repair.odb \
-		"flow/repair.tcl flow/clock_sizing.tcl flow/common.tcl flow/corners.tcl $(stream_dir)/route.odb $(stream_dir)/route_slow.spef $(stream_dir)/route_typ.spef $(stream_dir)/route_fast.spef $(kit_views) $(corner_views) constraints/$(stream).func.sdc constraints/$(stream).repair.sdc" \
+		"flow/repair.tcl flow/clock_sizing.tcl flow/common.tcl flow/corners.tcl flow/diodes.tcl $(stream_dir)/route.odb $(stream_dir)/route_slow.spef $(stream_dir)/route_typ.spef $(stream_dir)/route_fast.spef $(kit_views) $(corner_views) constraints/$(stream).func.sdc constraints/$(stream).repair.sdc" \
 		"SDC=constraints/$(stream).repair.sdc $(stream_layers) $(stream_repair_settings) CLOCK_PAD_SPREAD=0.36" \
 		"$(openroad) flow/repair.tcl"
 
@@ -203,7 +203,7 @@ extract-top: route-top
 
 repair-top: extract-top
 	@$(stage) $(top) repair "$(top_dir)/repair.odb $(top_dir)/edges_1.rpt" \
-		"flow/repair.tcl flow/edges.tcl flow/common.tcl flow/corners.tcl $(top_dir)/route.odb $(top_dir)/route_slow.spef $(top_dir)/route_typ.spef $(top_dir)/route_fast.spef $(stream_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc constraints/$(top).repair.sdc" \
+		"flow/repair.tcl flow/edges.tcl flow/common.tcl flow/corners.tcl flow/diodes.tcl $(top_dir)/route.odb $(top_dir)/route_slow.spef $(top_dir)/route_typ.spef $(top_dir)/route_fast.spef $(stream_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc constraints/$(top).repair.sdc" \
 		"SDC=constraints/$(top).repair.sdc PARTITION_DIR=$(stream_dir) $(top_layers) $(top_repair_settings) $(top_edge_settings)" \
 		"$(openroad) flow/repair.tcl && $(top_edge_rounds)"
 

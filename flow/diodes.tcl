@@ -34,15 +34,36 @@ proc diode_targets {} {
     return $targets
 }
 
-# Place a diode beside every listed pin, on the free site nearest it, and hold it there
-# Only fixed cells and earlier diodes count as taken. The legalizer then moves any placed cell that a
-# diode covers, so that the diodes take the rows next to the pins before the hold buffers there.
-proc place_block_diodes {} {
+# Find the distance from a pin to the nearest diode on its net, or -1 for none
+proc nearest_diode {net x y} {
+    set nearest -1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
+    }
+    return $nearest
+}
+
+# Place a diode on the free site nearest every listed pin that has none within 40 um, and hold it there
+# The first placement counts only fixed cells and earlier diodes as taken, and the legalizer then moves
+# any placed cell that a diode covers, so that the diodes take the rows next to the pins before the hold
+# buffers there. A repair that buffers a guarded net moves its pin away from the diode, and the diode
+# that it then gets counts every placed cell as taken, so that no cell has to move.
+proc place_block_diodes {{taken_status {FIRM LOCKED COVER}}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     set width [$master getWidth]
     set height [$master getHeight]
     set reach [ord::microns_to_dbu 40.0]
+
+    # Number the new diodes after the ones that stand
+    set index 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^block_diode_(\d+)$} [$inst getName] -> number] && $number >= $index} { set index [expr {$number + 1}] }
+    }
 
     # Collect the rows and the fixed cells on them
     # A row cut by a macro leaves several rows at one height, so each keeps its own list.
@@ -56,7 +77,7 @@ proc place_block_diodes {} {
         lappend segments([$box yMin]) [list [$box xMin] [$box xMax]]
     }
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni $taken_status} continue
         set box [$inst getBBox]
         for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} {
             if {![info exists segments($y)]} continue
@@ -70,6 +91,8 @@ proc place_block_diodes {} {
     set diodes {}
     foreach target [diode_targets] {
         lassign $target net pin_x pin_y
+        set nearest [nearest_diode $net $pin_x $pin_y]
+        if {$nearest >= 0 && $nearest <= $reach} continue
         set want_x [expr {$pin_x - $width / 2}]
         set best {}
         foreach row $rows {
@@ -101,7 +124,8 @@ proc place_block_diodes {} {
             fail "no free site within 40 um of the pin of net [$net getName]"
         }
         lassign $best cost x y orient
-        set inst [odb::dbInst_create $block $master "block_diode_[llength $diodes]"]
+        set inst [odb::dbInst_create $block $master "block_diode_$index"]
+        incr index
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
@@ -109,7 +133,7 @@ proc place_block_diodes {} {
         lappend taken($y,[lindex $best 4]) [list $x [expr {$x + $width}]]
         lappend diodes $inst
     }
-    return [llength $diodes]
+    return $diodes
 }
 
 # Check that a diode still lies on the net of each guarded pin, within 40 um of it
@@ -121,14 +145,7 @@ proc check_block_diodes {} {
     set targets [diode_targets]
     foreach target $targets {
         lassign $target net x y
-        set nearest -1
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
-            set box [$inst getBBox]
-            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-            if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
-        }
+        set nearest [nearest_diode $net $x $y]
         if {$nearest < 0 || $nearest > $reach} {
             lappend problems "net [$net getName] has no diode within 40 um of its pin at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
         } elseif {$nearest > $farthest} {

@@ -48,7 +48,7 @@ eco-frozen-stream: $(eco_stream_after)
 
 eco-swap-stream: kit-update eco-frozen-stream
 	@$(stage) $(stream_eco) eco "$(stream_eco_dir)/route.odb $(stream_eco_dir)/eco.rpt" \
-		"flow/eco.tcl flow/common.tcl flow/corners.tcl $(stream_eco_dir)/frozen.odb $(stream_eco_dir)/frozen_slow.spef $(stream_eco_dir)/frozen_fast.spef $(kit_update_views) $(kit_views) $(corner_views) constraints/$(stream).func.sdc constraints/$(stream).repair.sdc" \
+		"flow/eco.tcl flow/common.tcl flow/corners.tcl flow/diodes.tcl $(stream_eco_dir)/frozen.odb $(stream_eco_dir)/frozen_slow.spef $(stream_eco_dir)/frozen_fast.spef $(kit_update_views) $(kit_views) $(corner_views) constraints/$(stream).func.sdc constraints/$(stream).repair.sdc" \
 		"LEVEL=$(stream) SDC=constraints/$(stream).repair.sdc $(stream_layers) $(stream_repair_settings) $(kit_update_settings)" \
 		"$(openroad) flow/eco.tcl"
 
@@ -60,7 +60,7 @@ eco-extract-stream: eco-swap-stream
 
 eco-repair-stream: eco-extract-stream
 	@$(stage) $(stream_eco) repair $(stream_eco_dir)/repair.odb \
-		"flow/repair.tcl flow/common.tcl flow/corners.tcl $(stream_eco_dir)/route.odb $(stream_eco_dir)/route_slow.spef $(stream_eco_dir)/route_typ.spef $(stream_eco_dir)/route_fast.spef $(kit_update_views) $(kit_views) $(corner_views) constraints/$(stream).func.sdc constraints/$(stream).repair.sdc" \
+		"flow/repair.tcl flow/common.tcl flow/corners.tcl flow/diodes.tcl $(stream_eco_dir)/route.odb $(stream_eco_dir)/route_slow.spef $(stream_eco_dir)/route_typ.spef $(stream_eco_dir)/route_fast.spef $(kit_update_views) $(kit_views) $(corner_views) constraints/$(stream).func.sdc constraints/$(stream).repair.sdc" \
 		"LEVEL=$(stream) SDC=constraints/$(stream).repair.sdc $(stream_layers) $(stream_repair_settings) $(kit_update_settings) LOCK_UNCHANGED=1" \
 		"$(openroad) flow/repair.tcl"
 
@@ -95,7 +95,7 @@ eco-frozen-top: $(eco_top_after)
 
 eco-swap-top: kit-update eco-frozen-top eco-abstract-stream
 	@$(stage) $(top_eco) eco "$(top_eco_dir)/route.odb $(top_eco_dir)/eco.rpt" \
-		"flow/eco.tcl flow/common.tcl flow/corners.tcl $(top_eco_dir)/frozen.odb $(top_eco_dir)/frozen_slow.spef $(top_eco_dir)/frozen_fast.spef $(stream_eco_views) $(kit_update_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc constraints/$(top).repair.sdc" \
+		"flow/eco.tcl flow/common.tcl flow/corners.tcl flow/diodes.tcl $(top_eco_dir)/frozen.odb $(top_eco_dir)/frozen_slow.spef $(top_eco_dir)/frozen_fast.spef $(stream_eco_views) $(kit_update_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc constraints/$(top).repair.sdc" \
 		"LEVEL=$(top) PARTITION_DIR=$(stream_eco_dir) SDC=constraints/$(top).repair.sdc $(top_layers) $(top_eco_repair_settings) $(kit_update_settings)" \
 		"$(openroad) flow/eco.tcl"
 
@@ -107,7 +107,7 @@ eco-extract-top: eco-swap-top
 
 eco-repair-top: eco-extract-top
 	@$(stage) $(top_eco) repair "$(top_eco_dir)/repair.odb $(top_eco_dir)/edges_1.rpt" \
-		"flow/repair.tcl flow/edges.tcl flow/common.tcl flow/corners.tcl $(top_eco_dir)/route.odb $(top_eco_dir)/route_slow.spef $(top_eco_dir)/route_typ.spef $(top_eco_dir)/route_fast.spef $(stream_eco_views) $(kit_update_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc constraints/$(top).repair.sdc" \
+		"flow/repair.tcl flow/edges.tcl flow/common.tcl flow/corners.tcl flow/diodes.tcl $(top_eco_dir)/route.odb $(top_eco_dir)/route_slow.spef $(top_eco_dir)/route_typ.spef $(top_eco_dir)/route_fast.spef $(stream_eco_views) $(kit_update_views) $(kit_views) $(corner_views) constraints/$(top).func.sdc constraints/$(top).repair.sdc" \
 		"LEVEL=$(top) SDC=constraints/$(top).repair.sdc PARTITION_DIR=$(stream_eco_dir) $(top_layers) $(top_eco_repair_settings) $(kit_update_settings) LOCK_UNCHANGED=1 $(top_edge_settings)" \
 		"$(openroad) flow/repair.tcl && $(top_edge_rounds)"
 

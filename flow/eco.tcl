@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/diodes.tcl
 
 load_stage frozen
 set check_report $build_dir/eco_checks.rpt
@@ -320,6 +321,44 @@ write_summary $build_dir/eco_skew.rpt
 # that keep their old parasitics they read better than they route.
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -verbose
+
+# Give each one-size gate short of setup a twin that takes the farther half of its loads
+# The kit has its xor and xnor gates in one size, and on the derotator's paths from the input phase one
+# of them drives eight loads with a 0.6 ns edge. The resizer cannot buffer there (RSZ-0075: the new nets
+# have no estimate). The twin has the same inputs, so both halves of the loads keep one gate delay.
+set twins 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_xnor2_1 sg13g2_xor2_1}} continue
+    set output [$inst findITerm [expr {$master eq "sg13g2_xor2_1" ? "X" : "Y"}]]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
+    if {![string is double -strict $slack] || $slack >= $::env(SETUP_MARGIN)} continue
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] located load_x load_y
+        lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm]
+    }
+    if {[llength $loads] < 3 || [llength [$net getBTerms]] > 0} continue
+    set twin [make_cell eco_twin_$twins $master $inst [[$inst getMaster] getWidth]]
+    set nets [pin_nets $inst]
+    connect_cell $twin $nets [list A A B B]
+    set twin_net [make_net eco_twin_${twins}_n]
+    [$twin findITerm [[$output getMTerm] getName]] connect $twin_net
+    set moved [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    foreach entry $moved {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    puts [format "eco: %s (%s, slack %.3f ns) gives %d of its %d loads to eco_twin_%d" [$inst getName] $master \
+        $slack [llength $moved] [llength $loads] $twins]
+    incr twins
+}
+puts "eco: $twins one-size gates twinned"
 global_connect
 write_summary $build_dir/eco_repair.rpt
 
@@ -350,9 +389,12 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+puts "eco: [llength [place_block_diodes {PLACED FIRM LOCKED COVER}]] antenna diodes beside guarded pins that the swap or the repair moved"
+global_connect
 set problems {}
 if {[catch {check_placement -verbose} message]} { lappend problems $message }
 record_check "placement legal after the swap" $problems
+check_block_diodes
 
 # Check that no frozen cell of the same master moved
 set after [cell_states]

@@ -17,6 +17,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/diodes.tcl
 
 foreach name {EDGE_STEP EDGE_ROUND EDGE_SHARE} {
     if {![info exists ::env($name)]} { fail "$name is not set" }
@@ -185,14 +186,18 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+set diodes [place_block_diodes {PLACED FIRM LOCKED COVER}]
+global_connect
+puts "edges: [llength $diodes] antenna diodes beside guarded pins that the legalizer moved"
 set check_report $build_dir/edges_checks.rpt
 set problems {}
 if {[catch {check_placement -verbose} message]} { lappend problems $message }
 record_check "placement legal after edge repair round $round" $problems
+check_block_diodes
 
 # Route the nets of the resized cells again
 set touched {}
-foreach inst $resized {
+foreach inst [concat $resized $diodes] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/diodes.tcl
 
 load_stage route
 set check_report $build_dir/repair_checks.rpt
@@ -72,9 +73,12 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+puts "repair: [llength [place_block_diodes {PLACED FIRM LOCKED COVER}]] antenna diodes beside guarded pins that the repair moved"
+global_connect
 set problems {}
 if {[catch {check_placement -verbose} message]} { lappend problems $message }
 record_check "placement legal after repair" $problems
+check_block_diodes
 
 # Strip the wires of every net whose cells were added, resized, moved or reconnected, then route them again
 set after [cell_states]

@@ -15,7 +15,7 @@ set_parasitics_and_derates
 # check_antennas sees neither an SRAM's nor a partition's own wire, and the kit's rule counts a driver or a
 # diode only from the layer that joins it to the gate. The check's repair alone can therefore leave a net
 # across a block's edge over the limit in the GDS, so each such pin gets a diode before global routing.
-set count [place_block_diodes]
+set count [llength [place_block_diodes]]
 global_connect
 detailed_placement
 set problems {}
@@ -59,6 +59,8 @@ repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 detailed_placement
+puts "route: [llength [place_block_diodes {PLACED FIRM LOCKED COVER}]] antenna diodes beside guarded pins that the repair moved"
+global_connect
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corners $build_dir/route_global_timing.rpt
