@@ -281,14 +281,18 @@ To shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 20 MHz 
 Kit-update ECO
 --------------
 
-The ECO absorbs an update of the kit into the frozen layout of both levels. It replaces every cell that the update bans (``sg13g2_mux4_*``, ``sg13g2_ebufn_*``, ``sg13g2_einvn_*`` and ``sg13g2_a221oi_*``) and repairs timing for the updated wire capacitance, which is 10% higher on Metal1 to Metal5 and 6% higher on TopMetal1. Its SPEFs are extracted with the updated rules. It keeps the outline and the pins with their order, and it changes no function. Inside the partition it delays the clock of the few registers that the update makes miss setup (the derotator's shift registers, whose own paths keep about 4 ns), so the partition's internal clock tree differs from the frozen one. At the top, as in the frozen flow, the repair sizes up every buffer whose routed edge at a partition input exceeds 80% of the views' 0.4 ns limit (none in the release 1.3 build). The ECO is held to the frozen design's limits, so the clocks, port budgets, latencies and cycle numbers in this guide and in the interface document are the same for both databases.
+The ECO absorbs an update of the kit into the frozen layout of both levels. It replaces every cell that the update bans (``sg13g2_mux4_*``, ``sg13g2_ebufn_*``, ``sg13g2_einvn_*`` and ``sg13g2_a221oi_*``) and repairs timing for the updated wire capacitance, which is 10% higher on Metal1 to Metal5 and 6% higher on TopMetal1. Its SPEFs are extracted with the updated rules. It keeps the outline and the pins with their order, and it changes no function. Inside the partition it delays the clock of the few registers that the update makes miss setup (the derotator's shift registers, whose own paths keep about 4 ns), so the partition's internal clock tree differs from the frozen one. It also gives each one-size xor or xnor gate that is short of the setup margin and drives three loads or more a twin with the same inputs, which takes half of its loads. At the top, as in the frozen flow, the repair sizes up every buffer whose routed edge at a partition input exceeds 80% of the views' 0.4 ns limit (none in the release 1.3 build). The ECO is held to the frozen design's limits, so the clocks, port budgets, latencies and cycle numbers in this guide and in the interface document are the same for both databases.
 
 The ECO's views (``build/handoff/eco/``) are the ones that meet the updated kit. The frozen views contain cells that it bans (82 ``sg13g2_a221oi_1`` in each partition and 25 in the top of the release 1.3 build). The ECO's slack, IR drop and check results are not in this guide. They are recorded with its sign-off run in the run table and the README's target table.
 
 Antennas
 --------
 
-Each signal pin of both LEFs carries the antenna figures of what lies behind it inside the level, in the form of the kit's cell LEF: ``ANTENNAGATEAREA`` (model ``OXIDE1``) with the gate area of every input on the pin's net, and ``ANTENNADIFFAREA`` with the diffusion area of the net's driver and of any diode on it, each on the pin's layer. The flow writes them from the routed database (``flow/antenna_lef.tcl``). Your router's antenna check can therefore judge the nets that you bring to the block's inputs and take from its outputs, and it must, since the block's own check covers only its own wires. The top reads the partition's figures in the same way, and its antenna repair placed diodes only where its check found a violation (48 in the frozen top of the release 1.1 build, against 946 when a diode sat beside every partition pin). The partition's LEF also gives, for every signal pin, the metal and cut area of its net inside the partition by layer (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``) and, behind a gate, the cumulative ratio on the pin's layer (``ANTENNAMAXAREACAR``), and every partition input's first buffer sits at the row end beside its pin, 10 to 15 um of wire away. The top's OpenROAD check reads only the gate and diffusion areas. In release 1.1, where the first gate lay 13 to 18 um inside the partition behind hold cells, the stricter antenna deck of the sign-off tool's notes, which credits only diodes, reported 7 nets of the frozen top at cumulative ratios from 200.0 to 233.1 against 200, six of them ending at a gate inside a partition (run record *Release 1.1*). In the release 1.3 build the deck reports, on the frozen top, a net inside the partition into an input of bank 1 at 221.5, whose SRAM pin brings 12.4 um2 of its own Metal2 (``ANTENNAPARTIALMETALAREA`` in the SRAM's LEF), which OpenROAD's check does not add to the routed wire, and a top net from a partition output at 204.2. On the ECO top it reports one top net from a partition output at 208.1 (run record *Release 1.3*).
+Each signal pin of both LEFs carries the antenna figures of what lies behind it inside the level, in the form of the kit's cell LEF: ``ANTENNAGATEAREA`` (model ``OXIDE1``) with the gate area of every input on the pin's net, and ``ANTENNADIFFAREA`` with the diffusion area of the net's driver and of any diode on it, each on the pin's layer. The flow writes them from the routed database (``flow/antenna_lef.tcl``). Your router's antenna check can therefore judge the nets that you bring to the block's inputs and take from its outputs, and it must, since the block's own check covers only its own wires. The partition's LEF also gives, for every signal pin, the metal and cut area of its net inside the partition by layer (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``) and, behind a gate, the cumulative ratio on the pin's layer (``ANTENNAMAXAREACAR``), and every partition input's first buffer sits at the row end beside its pin, 10 to 15 um of wire away. The top's OpenROAD check reads only the gate and diffusion areas.
+
+Inside the block, every net that crosses the edge of an SRAM or a partition carries an antenna diode (``sg13g2_antennanp``) next to the hardened block. One sits beside every block input that logic drives and one beside every cell input that a block output drives, within 40 um of the pin, because the level's own check sees neither the SRAM's metal behind its pin nor the partition's, and the kit's rule credits a driver or a diode only from the layer that joins it to the gate (Physical design flow, section *Clock tree and routing*). Block inputs driven by tie cells get none, since the tie cell sits beside its pins. The top's own ports are not guarded in this way, so the nets that you bring to them are yours to judge.
+
+In the release 1.4 build each partition holds 280 such diodes, 3.3 to 17.3 um from their pins, and the top 799, up to 39.5 um from theirs, beside 10 and 25 that OpenROAD's antenna repair placed. The stricter antenna deck of the sign-off tool's notes, which credits a driver or a diode only from the layer that joins it, finds no net over its limit in the GDS of either level, frozen or after the ECO (run record *Release 1.4*).
 
 Known limitations
 -----------------
@@ -298,5 +302,5 @@ Known limitations
 * The top's LEF gives no ``ANTENNAPARTIALMETALAREA`` for its own pins, only the partition's LEF does.
 * The delivered SDCs are one file for each mode and corner (section *Constraints*). A tool that takes one SDC for all corners needs the file of the corner that it times.
 * The timing views assume a sharp edge at each clock pin, so a path from a partition's output, timed at the top on the partition's views, can read about 0.08 ns earlier than in the flat netlist. The project times both levels flat (``scripts/flat_timing_run``), and that figure is the one in the README.
-* The stricter antenna deck of the sign-off tool's notes finds nets above 200 in the release 1.3 build (section *Antennas*): one inside the frozen partition at 221.5 and one on each top from a partition output at 204.2 and 208.1. The flow's own antenna check adds no SRAM pin's own metal and no Metal1 of a cell's pin, and repairs at the limit of 200.
+* The flow's own antenna check adds no SRAM pin's own metal and no Metal1 of a cell's pin, and repairs at the limit of 200. Only the diodes at the hardened blocks' pins (section *Antennas*) guard the nets that it cannot judge.
 * ``scan_en`` is held constant in both sign-off modes, so its fall before the first capture edge after a scan shift is not timed inside the partitions. Drop ``scan_en`` at least one shift period (50 ns) before the capture edge (design review, C6).

@@ -1342,6 +1342,6 @@ The chip holds four partitions and the top, 138,874 standard cells and 8 SRAMs, 
 * Fanout and slew buffers keep every net to a fanout of 8 and to the slew and capacitance limits with 20% margin. ``scan_en`` alone takes 833 of them in a partition.
 * The clock tree keeps its clusters to 8 sinks and balances skew, including the clock gates' branches.
 * Hold buffers meet hold at the fast corner with 0.1 ns of margin, on functional and scan shift paths, since the scan flip-flops check their scan input whatever ``scan_en`` holds.
-* Antenna diodes sit where the antenna check of each level finds a violation. The top's check reads the gate and diffusion areas that the partition's abstract gives on its pins.
+* Antenna diodes guard the nets that cross the edge of a hardened block, whose wire inside the block the antenna check of the level does not see. One sits beside every SRAM or partition input that logic drives and beside every cell input that an SRAM or a partition drives. More sit where the antenna check of each level still finds a violation. The top's check reads the gate and diffusion areas that the partition's abstract gives on its pins.
 
 In the release 1.1 build the tree builder sized every clock buffer as ``sg13g2_buf_16`` (10.7% of the partition's cell area) and added 224 dummy loads to balance its branches. The trees are now sized by load and carry no dummy loads (section *Clock trees*), which took about 41,000 um2 of cells out of the partition in the first trial (run record *Clock trees and power*).

@@ -476,3 +476,53 @@ Each row is one flow run that decided something. The record beside it gives the 
      - 0
      - 146,040
      - `release 1.3 <2026-12-23-release-1.3.rst>`_
+   * - release 1.4, first build
+     - ``afc_stream_eco``
+     - SIGNOFF FAIL, setup
+     - -0.056
+     - -0.112 (flow's finish)
+     - +0.100
+     - 0
+     - 0
+     - 570,054
+     - `release 1.4 <2026-12-24-release-1.4.rst>`_
+   * - release 1.4 ``f4546f1``
+     - ``afc_stream``
+     - SIGNOFF PASS, strict antenna deck clean
+     - +0.015
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 568,606
+     - `release 1.4 <2026-12-24-release-1.4.rst>`_
+   * - release 1.4 ``f4546f1``
+     - ``otaru_afc``
+     - SIGNOFF PASS, strict antenna deck clean
+     - +0.218
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 150,122
+     - `release 1.4 <2026-12-24-release-1.4.rst>`_
+   * - release 1.4 ``f4546f1``
+     - ``afc_stream_eco``
+     - SIGNOFF PASS, strict antenna deck clean
+     - +0.089
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 570,190
+     - `release 1.4 <2026-12-24-release-1.4.rst>`_
+   * - release 1.4 ``f4546f1``
+     - ``otaru_afc_eco``
+     - SIGNOFF PASS, strict antenna deck clean
+     - +0.252
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 150,724
+     - `release 1.4 <2026-12-24-release-1.4.rst>`_

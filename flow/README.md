@@ -109,13 +109,13 @@ The ECO keeps the frozen flow as it is. Each ECO level has a folder of its own (
 
 | stage | script | what it does |
 | --- | --- | --- |
-| eco | `eco.tcl` | removes the fill, replaces each banned cell by allowed cells of the same function, keeping its most critical input on one inverting stage, delays the clock of registers still short of the setup margin (below), repairs by sizing and buffering, legalizes only the new cells, and routes their nets again |
+| eco | `eco.tcl` | removes the fill, replaces each banned cell by allowed cells of the same function, keeping its most critical input on one inverting stage, delays the clock of registers still short of the setup margin (below), repairs by sizing and buffering, gives each one-size xor or xnor gate short of the margin a twin for half its loads, legalizes only the new cells, adds a diode beside every guarded pin that lost its own, and routes their nets again |
 | extract | `extract.tcl` | extracts with the updated rules |
 | repair | `repair.tcl` | repairs load, slew, setup (by sizing) and hold on those wires, with every unchanged cell held in place (`LOCK_UNCHANGED`); at the top, `edges.tcl` then sizes the drivers of partition inputs as in the frozen flow |
 | finish | `finish.tcl`, `stream.py` | fill, final views, extraction and GDS, as for the frozen level |
 | abstract | `abstract.tcl` | the ECO partition's views, which the top's ECO reads; their pins are compared with the frozen views |
 
-The update's wires cost the partition's derotator about 0.18 ns: its paths from the input phase (`u_sample_input.beat_phase`) through about 25 levels of arithmetic to the sample registers (`u_derotator.shifted_*`) keep about 0.12 ns in the frozen partition and lose it. Their own paths onward keep about 4 ns, so the eco stage puts one `sg13g2_buf_2` (about 0.1 ns) in front of the clock pin of each register short of the setup margin whose paths onward keep 1 ns, in each of up to four rounds. It takes a buffer out again when its register would be clocked later than its clock's latest sink before the ECO less 0.06 ns, so that the ECO keeps the frozen tree's skew; the guard leaves room for the new net's wire, which the stage cannot yet see. In release 1.2's build the stage put two buffers a round on all the short registers of a leaf, with no bound, and the ECO partition's skew rose from 0.368 to 0.820 ns. With the bound but one buffer for a leaf's short registers, that buffer drove three registers up to 225 um apart, clocked `u_derotator.shifted_i_odd[5]` about 0.13 ns later routed than estimated, and the skew read 0.437 ns; each register therefore gets its own buffer. Setup repair by buffering gains little here: on the routed database the resizer finds no global routes for the old nets and gives up each rebuffering (RSZ-0075), and the derotator's `sg13g2_nand3_1` and `sg13g2_xnor2_1` have no larger size.
+The update's wires cost the partition's derotator about 0.18 ns: its paths from the input phase (`u_sample_input.beat_phase`) through about 25 levels of arithmetic to the sample registers (`u_derotator.shifted_*`) keep about 0.12 ns in the frozen partition and lose it. Their own paths onward keep about 4 ns, so the eco stage puts one `sg13g2_buf_2` (about 0.1 ns) in front of the clock pin of each register short of the setup margin whose paths onward keep 1 ns, in each of up to four rounds. It takes a buffer out again when its register would be clocked later than its clock's latest sink before the ECO less 0.06 ns, so that the ECO keeps the frozen tree's skew; the guard leaves room for the new net's wire, which the stage cannot yet see. In release 1.2's build the stage put two buffers a round on all the short registers of a leaf, with no bound, and the ECO partition's skew rose from 0.368 to 0.820 ns. With the bound but one buffer for a leaf's short registers, that buffer drove three registers up to 225 um apart, clocked `u_derotator.shifted_i_odd[5]` about 0.13 ns later routed than estimated, and the skew read 0.437 ns; each register therefore gets its own buffer. Setup repair by buffering gains little here: on the routed database the resizer finds no global routes for the old nets and gives up each rebuffering (RSZ-0075), and the derotator's `sg13g2_nand3_1` and `sg13g2_xnor2_1` have no larger size. The eco stage therefore gives every `sg13g2_xnor2_1` and `sg13g2_xor2_1` that drives three loads or more and is short of the setup margin a twin with the same inputs, placed beside it, which takes the half of its loads that lies farther from it (`eco_twin_<n>`). Both halves keep one gate delay, where a buffer would add one, and on the partition the gate that drove eight loads with a 0.6 ns edge drives four.
 
 The settings `LAYER_RC`, `EXTRACTION_RULES` and `BANNED_CELLS` point every stage at the update, and `LEVEL` gives the scripts the frozen level's name. The top's ECO repairs to 0.15 ns of setup margin, as the frozen top does since release 1.2, because the partition's views read paths from its outputs about 0.08 ns early and the ECO leaves such paths less slack. `scripts/eco_compare` then holds the ECO database to its frozen one: at least 95% of the standard cells (fill left out) at the same place and orientation, and the outline, the pins, the macros and the power grid unchanged.
 
